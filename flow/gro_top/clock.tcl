@@ -12,3 +12,329 @@ set hold_margin 10
 # failing endpoints, and hold repair may go on where setup already fails.
 set repair_tns 10
 set hold_options {-allow_setup_violations}
+
+# The tree builder puts the slices, the SRAMs and every clock gate on one macro tree and delays
+# the register tree to meet the slices' internal insertion delay (top tree 2: registers up to
+# 1,281 ps). The slices and SRAMs are therefore held off the clock net while the tree is built
+# over the registers and clock gates. Each SRAM then takes a buffer of its own from a free
+# branch of that tree, and the slices a feed of their own. A buffer near the clock port drives
+# one buffer for the two northern slices and one for the two southern ones, each halfway
+# between its two pins, so that the four pins see equal wire. Delay buffers then go ahead of
+# whichever side arrives early, until the slices' flops (pin arrival plus the mean of the view's
+# clock tree paths) meet the mean arrival at the top's flops.
+set slice_feed_buffer BUFx12_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+# stop when the two sides are this close, in ps
+set balance_tolerance 8.0
+set balance_max_buffers 24
+
+proc clock_um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc clock_pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_make_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "clock: no master $master_name"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc clock_buffer_pins {inst} {
+  set in NULL
+  set out NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set in $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set out $iterm
+    }
+  }
+  return [list $in $out]
+}
+
+proc clock_make_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc clock_pre_cts {} {
+  set block [ord::get_db_block]
+  set ::held_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] ne "clk"} {
+        continue
+      }
+      lappend ::held_clock_pins $iterm
+      $iterm disconnect
+    }
+  }
+  puts "clock: [llength $::held_clock_pins] slice and SRAM clock pins held off the tree"
+  if {[llength $::held_clock_pins] != 9} {
+    error "clock: expected 9 slice and SRAM clock pins on clk"
+  }
+}
+
+# a buffer of the tree whose input comes from the port through buffers alone, and which drives
+# other buffers of the tree, is a free branch
+proc clock_is_free_branch {inst} {
+  lassign [clock_buffer_pins $inst] in out
+  if {$in eq "NULL" || $out eq "NULL" || [$out getNet] eq "NULL"} {
+    return 0
+  }
+  set drives_buffer 0
+  foreach sink [[$out getNet] getITerms] {
+    if {[$sink isInputSignal] && [string match clkbuf* [[$sink getInst] getName]]} {
+      set drives_buffer 1
+      break
+    }
+  }
+  if {!$drives_buffer} {
+    return 0
+  }
+  set net [$in getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[$net getName] eq "clk"} {
+      return 1
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    lassign [clock_buffer_pins [$driver getInst]] up _
+    set net [$up getNet]
+  }
+  return 0
+}
+
+proc clock_mean_flop_arrival {} {
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc clock_mean_slice_arrival {} {
+  set arrivals {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "gro_slice"} {
+      lappend arrivals [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+# mean of the slice view's shortest and longest rising clock tree path, in ps
+proc clock_slice_insertion {} {
+  set handle [open $::block_views(gro_slice,lib)]
+  set text [read $handle]
+  close $handle
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set pattern [format {timing_type : %s;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "clock: no $kind in the slice view"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+# one delay buffer between a net's driver and its loads, at the given place
+proc clock_delay_net {net index x y} {
+  global delay_buffer
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set inst [clock_make_buffer clkdelay_$index $delay_buffer $x $y]
+  set after [clock_make_net clk_delay_$index]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $after
+  }
+  lassign [clock_buffer_pins $inst] in out
+  $in connect $net
+  $out connect $after
+  return $after
+}
+
+proc clock_post_cts {} {
+  global slice_feed_buffer balance_tolerance balance_max_buffers
+  set block [ord::get_db_block]
+  set clk [$block findNet clk]
+
+  # Each SRAM takes a buffer of its own beside its clock pin, fed from the nearest free branch
+  # above the leaves. On a shared leaf the nearest one stood 210 um away and served three SRAMs,
+  # whose clocks then came late enough to fail hold by 400 ps at their write data.
+  set branches {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [clock_is_free_branch $inst]} {
+      lappend branches $inst
+    }
+  }
+  puts "clock: [llength $branches] free branches"
+  set slice_pins {}
+  set sram_pins {}
+  foreach iterm $::held_clock_pins {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "gro_slice"} {
+      lappend slice_pins $iterm
+      continue
+    }
+    lappend sram_pins $iterm
+    lassign [clock_pin_center $iterm] px py
+    set best NULL
+    set best_distance 0
+    foreach branch $branches {
+      lassign [$branch getLocation] lx ly
+      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
+      if {$best eq "NULL" || $distance < $best_distance} {
+        set best $branch
+        set best_distance $distance
+      }
+    }
+    lassign [clock_buffer_pins $best] _ out
+    set index [llength $sram_pins]
+    set buffer [clock_make_buffer clkbuf_sram_$index $::sram_clock_buffer [expr {$px - [clock_um 4.0]}] $py]
+    set net [clock_make_net clk_sram_$index]
+    lassign [clock_buffer_pins $buffer] in bout
+    $in connect [$out getNet]
+    $bout connect $net
+    $iterm connect $net
+    puts [format "clock: %s from %s, %.1f um away" [$inst getName] [[$out getNet] getName] \
+      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  }
+
+  # the slices' feed
+  set north {}
+  set south {}
+  set ys {}
+  foreach iterm $slice_pins {
+    lappend ys [lindex [clock_pin_center $iterm] 1]
+  }
+  set ys [lsort -integer $ys]
+  set middle [expr {([lindex $ys 1] + [lindex $ys 2]) / 2}]
+  set pin_x [lindex [clock_pin_center [lindex $slice_pins 0]] 0]
+  set feed_x [expr {$pin_x - [clock_um 8.0]}]
+  foreach iterm $slice_pins {
+    if {[lindex [clock_pin_center $iterm] 1] > $middle} {
+      lappend north $iterm
+    } else {
+      lappend south $iterm
+    }
+  }
+  set root [clock_make_buffer clkbuf_slice_root $slice_feed_buffer $feed_x $middle]
+  set trunk [clock_make_net clk_slice_trunk]
+  lassign [clock_buffer_pins $root] in out
+  $in connect $clk
+  $out connect $trunk
+  foreach side {north south} {
+    set pins [set $side]
+    set y 0
+    foreach iterm $pins {
+      incr y [lindex [clock_pin_center $iterm] 1]
+    }
+    set y [expr {$y / [llength $pins]}]
+    set buffer [clock_make_buffer clkbuf_slice_$side $slice_feed_buffer $feed_x $y]
+    set net [clock_make_net clk_slice_$side]
+    lassign [clock_buffer_pins $buffer] in out
+    $in connect $trunk
+    $out connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+  }
+
+  # balance: the slices' flops against the top's
+  set insertion [clock_slice_insertion]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set ::clock_delay_buffers 0
+  # the port's own loads other than the slice feed are the register tree's root
+  set top_net $clk
+  set last_gap 0
+  for {set step 0} {$step <= $balance_max_buffers} {incr step} {
+    set flops [clock_mean_flop_arrival]
+    set slices [expr {[clock_mean_slice_arrival] + $insertion}]
+    set gap [expr {$flops - $slices}]
+    puts [format "clock: balance %d: top flops %.1f ps, slice flops %.1f ps (pins + %.1f), gap %.1f ps" \
+      $step $flops $slices $insertion $gap]
+    # a gap that changes sign is as close as one buffer gets
+    if {abs($gap) <= $balance_tolerance || $step == $balance_max_buffers || ($step > 0 && $gap * $last_gap < 0)} {
+      break
+    }
+    set last_gap $gap
+    if {$gap > 0} {
+      # slices early: a delay ahead of the slice feed's root
+      lassign [clock_buffer_pins $root] in _
+      set net [$in getNet]
+      $in disconnect
+      set before [clock_make_net clk_slice_delay_in_$step]
+      $in connect $before
+      set inst [clock_make_buffer clkdelay_slice_$step $::delay_buffer [lindex [$root getLocation] 0] [lindex [$root getLocation] 1]]
+      lassign [clock_buffer_pins $inst] din dout
+      $din connect $net
+      $dout connect $before
+    } else {
+      # top flops early: a delay between the port and every load but the slice feed
+      set loads {}
+      foreach iterm [$top_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $root && ![string match clkdelay_slice* [[$iterm getInst] getName]]} {
+          lappend loads $iterm
+        }
+      }
+      set after [clock_make_net clk_top_delay_$step]
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $after
+      }
+      lassign [clock_pin_center [lindex $loads 0]] lx ly
+      set inst [clock_make_buffer clkdelay_top_$step $::delay_buffer $lx $ly]
+      lassign [clock_buffer_pins $inst] din dout
+      $din connect $top_net
+      $dout connect $after
+      set top_net $after
+    }
+    incr ::clock_delay_buffers
+    estimate_parasitics -placement
+  }
+  foreach iterm $sram_pins {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    puts [format "clock: %s at %.1f ps" $name [get_property [get_pins $name] arrival_max_rise]]
+  }
+  if {abs($gap) > $balance_tolerance && $gap * $last_gap >= 0} {
+    puts "clock: WARNING balance not reached, gap [format %.1f $gap] ps"
+  }
+}
