@@ -1,9 +1,10 @@
 Richelieu-GRO integration notes
 ===============================
 
-Richelieu-GRO is delivered as one hard block, ``gro_top``, in ASAP7. As first placed it measures
-205.47 x 753.84 um (*Top placement*, run 4), against the 150 x 600 um of the plan, because both
-levels synthesized to far more logic than planned. It contains four hardened ``gro_slice``
+Richelieu-GRO is delivered as one hard block, ``gro_top``, in ASAP7. As placed it measures
+229.99 x 747.36 um (top placement 13, *Runs*), against the 150 x 600 um of the plan, because both
+levels synthesized to far more logic than planned and its side columns are sized for the slice
+buses. It contains four hardened ``gro_slice``
 partitions and 17 SRAM macros. Its signals use M7 and below, and M8 and M9 carry its power grid
 only, so no chip signal may cross the block. The port list, the registers and
 the host memory formats are in *Richelieu-GRO interface*.
@@ -97,12 +98,12 @@ beat at ``s_axis`` to its first write beat at ``m_axi``, without contention.
 Bumps and power
 ---------------
 
-The block's bumps lie at (25 + 50i, 25 + 50j) um from its lower left corner, four columns and
-fifteen rows, VDD where i + j is even and VSS where it is odd (30 of each). The block must be
+The block's bumps lie at (25 + 50i, 25 + 50j) um from its lower left corner, five columns and
+fifteen rows, VDD where i + j is even and VSS where it is odd (38 VDD and 37 VSS). The block must be
 placed with its lower left corner on a point of the chip's 50 um grid that puts these positions
-on the chip's bumps with the same polarity. The placed die sides (205.47 and 753.84 um) are not
+on the chip's bumps with the same polarity. The placed die sides (229.99 and 747.36 um) are not
 whole multiples of 50 um, so a neighbouring block that abuts the east or north edge is off the
-grid. A die of 250 x 800 um would restore that, and has not been adopted.
+grid. A die of 250 x 750 um would restore that, and has not been adopted.
 
 The peak workload (a full window of minimum segments over more flows than contexts) was planned
 at about 118 mW at 0.7 V, 63 mW of it in the SRAMs. The first IR run (*Top grid and static IR

@@ -881,10 +881,11 @@ sit in a south band. The top routes signals on M2 to M7, and M8 and M9 carry pow
 
 ``flow/gro_top/floorplan.tcl`` sizes each column from the larger of two needs: the area of its
 units as synthesis reports them, at 54%, and the slice pins it must carry past its busiest point on
-M3, M5 and M7 at half their tracks. The slice pitch is the slice height plus at most the 12 um
+M3, M5 and M7 at 35% of their tracks. The slice pitch is the slice height plus at most the 12 um
 channel limit, rounded down to a 1.728 x 4.32 um grid that is common to the rows, the sites and
-every signal track, so the abstract's pins land on the top's tracks. The implemented column is top
-placement 4 (*Top placement*).
+every signal track, so the abstract's pins land on the top's tracks. At half the tracks, global
+routing overflowed in both columns. The implemented column is top placement 13 (*Top placements 12
+and 13, trees 3 to 5 and the first global routes*).
 
 .. list-table::
    :header-rows: 1
@@ -897,30 +898,30 @@ placement 4 (*Top placement*).
    * - slice pitch
      - 146.88 um
      - 185.76 um
-     - 177.12 um slice plus the channel, on the 4.32 um grid
+     - 174.96 um slice plus the channel, on the 4.32 um grid
    * - channel
      - 11.88 um
-     - 8.64 um
+     - 10.80 um
      - pitch less the slice height
    * - west column
      - 23.98 um
-     - 39.74 um
-     - routes of the 630 west slice pins (39.2 um), wider than the parser's and spine's cells need
+     - 57.02 um
+     - routes of the 630 west slice pins (56.0 um), wider than the parser's and spine's cells need
    * - east column
      - 33.25 um
-     - 44.93 um
-     - routes of the 343 east slice pins (21.4 um), the 16.72 um banks and two halos
+     - 53.57 um
+     - routes of the 343 east slice pins (30.5 um), the 16.72 um banks and two halos
    * - south band
      - 22.14 um
-     - 17.28 um
-     - 1,528 um2 of register, BIST and synchronizer cells at 54% across the core
+     - 12.96 um
+     - 1,529 um2 of register, BIST and synchronizer cells at 54% across the core
    * - die
      - 150.00 x 600.00 um
-     - 205.47 x 753.84 um
+     - 229.99 x 747.36 um
      - columns and slice wide, south band and stack tall, 1.08 um margins
    * - utilization
      -
-     - 65.2%
+     - 58.0%
      - cells and macros over the core
 
 No placement region is set for the local address table (1,040 flops of the register block),
@@ -928,7 +929,7 @@ which the parser reads whole.
 
 Bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um of the die, VDD where i + j is even and VSS
 where it is odd. Because the slice pitch is not a multiple of 50 um, each slice meets the grid at
-its own offset. The table below is taken from the placed slice origins of top placement 4.
+its own offset. The table below is taken from the placed slice origins of top placement 13.
 
 .. list-table::
    :header-rows: 1
@@ -939,32 +940,32 @@ its own offset. The table below is taken from the placed slice origins of top pl
      - offset to grid (um)
      - bump rows over the outline, height above its south edge (x = 75 column)
    * - ``u_slice0``
-     - (40.824, 575.640)
-     - (15.824, 0.640)
-     - VSS at 49.36, VDD at 99.36, VSS at 149.36
+     - (58.104, 571.320)
+     - (33.104, 46.320)
+     - VDD at 3.68, VSS at 53.68, VDD at 103.68, VSS at 153.68
    * - ``u_slice1``
-     - (40.824, 389.880)
-     - (15.824, 14.880)
-     - VSS at 35.12, VDD at 85.12, VSS at 135.12
+     - (58.104, 385.560)
+     - (33.104, 10.560)
+     - VSS at 39.44, VDD at 89.44, VSS at 139.44
    * - ``u_slice2``
-     - (40.824, 204.120)
-     - (15.824, 29.120)
-     - VSS at 20.88, VDD at 70.88, VSS at 120.88, VDD at 170.88
+     - (58.104, 199.800)
+     - (33.104, 24.800)
+     - VSS at 25.20, VDD at 75.20, VSS at 125.20
    * - ``u_slice3``
-     - (40.824, 18.360)
-     - (15.824, 43.360)
-     - VSS at 6.64, VDD at 56.64, VSS at 106.64, VDD at 156.64
+     - (58.104, 14.040)
+     - (33.104, 39.040)
+     - VSS at 10.96, VDD at 60.96, VSS at 110.96, VDD at 160.96
 
 The offset is the slice origin less the nearest bump position below and west of it, modulo 50 um.
 Each step down the stack moves the slice 14.24 um north against the grid. The bump columns at
-x = 75 and x = 125 lie over every slice, 34.18 and 84.18 um from its west edge, and the x = 125
-bump of each row has the opposite polarity. The x = 25 and x = 175 columns lie 15.82 um west and
-15.54 um east of the slices.
+x = 75, 125 and 175 lie over every slice, 16.90, 66.90 and 116.90 um from its west edge, and the
+x = 125 bump of each row has the opposite polarity. The x = 25 and x = 225 columns lie 33.10 um
+west and 49.66 um east of the slices.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The 205.47 x 753.84 um die holds 4 x 15 bumps, 30 of each. The slice grid is M1 and M2 rails, M5
+The 229.99 x 747.36 um die holds 5 x 15 bumps, 38 VDD and 37 VSS. The slice grid is M1 and M2 rails, M5
 and M6 straps at 5.4 um over the whole outline, and M4-to-M5 grids over the SRAMs, with the M6
 straps as its supply pins. Since the straps span the slice, the top's M7 reaches them at every
 crossing whatever the slice's offset. The top grid was sized by the first IR run (*Top grid and

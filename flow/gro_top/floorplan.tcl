@@ -64,8 +64,10 @@ foreach inst $srams {
   set sram_width [expr {max($sram_width, [[$inst getMaster] getWidth] / $dbu)}]
 }
 # Each side column must also carry the buses of two slices past its busiest point, beside the
-# parser in the west and the writer's core in the east, on M3, M5 and M7 at half their tracks.
-set tracks_per_um [expr {0.5 * (1 / 0.036 + 1 / 0.048 + 1 / 0.064)}]
+# parser in the west and the writer's core in the east, on M3, M5 and M7. At half their tracks
+# the columns overflowed at global route by 30 tracks a row in the west and 86 in the east (top
+# tree 3), since the cells' own wiring and the grid take more than the other half.
+set tracks_per_um [expr {$bus_track_share * (1 / 0.036 + 1 / 0.048 + 1 / 0.064)}]
 set west_pins 0
 set east_pins 0
 foreach mterm [$slice_master getMTerms] {

@@ -15,6 +15,7 @@ set clock_period 888
 # floorplan
 set column_utilization 0.54
 set channel 12.0
+set bus_track_share 0.35
 set macro_halo 3.0
 set macro_count 9
 # the AXI pins face the egress banks, whose blockage covers M1 to M4
@@ -24,6 +25,8 @@ set east_units {gro_writer}
 
 # placement
 set place_density 0.60
+# a buffer beside each slice pin of a net that reaches several slices
+set split_block_inputs BUFx4_ASAP7_75t_L
 set min_layer M2
 set max_layer M7
 

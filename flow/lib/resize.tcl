@@ -14,6 +14,11 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
 source flow/lib/scan_stitch.tcl
+if {[info exists split_block_inputs]} {
+  set block [ord::get_db_block]
+  source flow/lib/split_inputs.tcl
+  global_connect
+}
 
 # drivers and fanout, then setup with the tree's expected skew as margin, then legal rows
 estimate_parasitics -placement
