@@ -16,17 +16,20 @@ set hold_options {-allow_setup_violations}
 # The tree builder puts the slices, the SRAMs and every clock gate on one macro tree and delays
 # the register tree to meet the slices' internal insertion delay (top tree 2: registers up to
 # 1,281 ps). The slices and SRAMs are therefore held off the clock net while the tree is built
-# over the registers and clock gates. Each SRAM then takes a buffer of its own from a free
-# branch of that tree, and the slices a feed of their own. A buffer near the clock port drives
+# over the registers and clock gates. Each SRAM then takes a buffer of its own from that tree,
+# and the slices a feed of their own. A buffer near the clock port drives
 # one buffer for the two northern slices and one for the two southern ones, each halfway
 # between its two pins, so that the four pins see equal wire. Delay buffers then go ahead of
 # whichever side arrives early, until the slices' flops (pin arrival plus the mean of the view's
 # clock tree paths) meet the mean arrival at the top's flops.
 set slice_feed_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-# stop when the two sides are this close, in ps
-set balance_tolerance 8.0
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+# the SRAM buffer and its wire, and the cost of distance against arrival, in ps
+set sram_buffer_delay 90.0
+set sram_ps_per_um 0.5
+# stop when the two sides are within half a delay buffer, in ps
+set balance_tolerance 13.0
 set balance_max_buffers 24
 
 proc clock_um {value} {
@@ -91,21 +94,11 @@ proc clock_pre_cts {} {
   }
 }
 
-# a buffer of the tree whose input comes from the port through buffers alone, and which drives
-# other buffers of the tree, is a free branch
-proc clock_is_free_branch {inst} {
+# a buffer of the tree whose input comes from the port through buffers alone is free of the
+# clock gates
+proc clock_is_free {inst} {
   lassign [clock_buffer_pins $inst] in out
   if {$in eq "NULL" || $out eq "NULL" || [$out getNet] eq "NULL"} {
-    return 0
-  }
-  set drives_buffer 0
-  foreach sink [[$out getNet] getITerms] {
-    if {[$sink isInputSignal] && [string match clkbuf* [[$sink getInst] getName]]} {
-      set drives_buffer 1
-      break
-    }
-  }
-  if {!$drives_buffer} {
     return 0
   }
   set net [$in getNet]
@@ -195,16 +188,23 @@ proc clock_post_cts {} {
   set block [ord::get_db_block]
   set clk [$block findNet clk]
 
-  # Each SRAM takes a buffer of its own beside its clock pin, fed from the nearest free branch
-  # above the leaves. On a shared leaf the nearest one stood 210 um away and served three SRAMs,
-  # whose clocks then came late enough to fail hold by 400 ps at their write data.
-  set branches {}
+  # Each SRAM takes a buffer of its own beside its clock pin, fed from the free buffer whose
+  # output arrives closest to the top's mean flop arrival less the new buffer's delay, with
+  # distance counted against it. The nearest branch alone gave arrivals 77 to 229 ps early
+  # (top tree 4), and a shared leaf 210 um away failed hold by 400 ps (top tree 3). A BUFx8 and
+  # its wire took 84 to 185 ps (top tree 5).
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set target [expr {[clock_mean_flop_arrival] - $::sram_buffer_delay}]
+  set candidates {}
   foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] && [clock_is_free_branch $inst]} {
-      lappend branches $inst
+    if {[string match clkbuf* [$inst getName]] && [clock_is_free $inst]} {
+      lassign [clock_buffer_pins $inst] _ out
+      set arrival [get_property [get_pins [$inst getName]/[[$out getMTerm] getName]] arrival_max_rise]
+      lappend candidates [list $inst $arrival]
     }
   }
-  puts "clock: [llength $branches] free branches"
+  puts "clock: [llength $candidates] free buffers, SRAM target [format %.1f $target] ps"
   set slice_pins {}
   set sram_pins {}
   foreach iterm $::held_clock_pins {
@@ -216,13 +216,17 @@ proc clock_post_cts {} {
     lappend sram_pins $iterm
     lassign [clock_pin_center $iterm] px py
     set best NULL
-    set best_distance 0
-    foreach branch $branches {
-      lassign [$branch getLocation] lx ly
-      set distance [expr {abs($lx - $px) + abs($ly - $py)}]
-      if {$best eq "NULL" || $distance < $best_distance} {
-        set best $branch
+    set best_cost 0
+    foreach candidate $candidates {
+      lassign $candidate buffer arrival
+      lassign [$buffer getLocation] lx ly
+      set distance [expr {(abs($lx - $px) + abs($ly - $py)) / double([$block getDbUnitsPerMicron])}]
+      set cost [expr {abs($arrival - $target) + $::sram_ps_per_um * $distance}]
+      if {$best eq "NULL" || $cost < $best_cost} {
+        set best $buffer
+        set best_cost $cost
         set best_distance $distance
+        set best_arrival $arrival
       }
     }
     lassign [clock_buffer_pins $best] _ out
@@ -233,8 +237,8 @@ proc clock_post_cts {} {
     $in connect [$out getNet]
     $bout connect $net
     $iterm connect $net
-    puts [format "clock: %s from %s, %.1f um away" [$inst getName] [[$out getNet] getName] \
-      [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "clock: %s from %s at %.1f ps, %.1f um away" [$inst getName] [[$out getNet] getName] \
+      $best_arrival $best_distance]
   }
 
   # the slices' feed
