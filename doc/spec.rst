@@ -925,7 +925,9 @@ and 13, trees 3 to 5 and the first global routes*).
      - cells and macros over the core
 
 No placement region is set for the local address table (1,040 flops of the register block),
-which the parser reads whole.
+which the parser reads whole. Its APB read is registered apart from the other local registers, so
+the table's read mux ends in a register beside the table and the result crosses the die in the
+next cycle.
 
 Bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um of the die, VDD where i + j is even and VSS
 where it is odd. Because the slice pitch is not a multiple of 50 um, each slice meets the grid at

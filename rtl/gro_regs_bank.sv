@@ -309,7 +309,7 @@ module gro_regs_bank (
     endcase
   end
 
-  // read data of local registers
+  // read data of local registers, apart from the address table
   logic [31:0] local_rdata;
 
   logic [39:0]  queue_base;
@@ -335,18 +335,9 @@ module gro_regs_bank (
         3'd4: local_rdata = {16'd0, queue_prod};
         default: local_rdata = '0;
       endcase
-    end else if (laddr_region) begin
-      case (field)
-        3'd0: local_rdata = entry_addr[31:0];
-        3'd1: local_rdata = entry_addr[63:32];
-        3'd2: local_rdata = entry_addr[95:64];
-        3'd3: local_rdata = entry_addr[127:96];
-        3'd4: local_rdata = {30'd0, laddr_v6[entry], laddr_valid[entry]};
-        default: local_rdata = '0;
-      endcase
     end else if (window_region) begin
       local_rdata = window_data[field];
-    end else begin
+    end else if (!laddr_region) begin
       case (word)
         A_ID: local_rdata = ID_VALUE;
         A_CTRL: local_rdata = {24'd0, queue_en, 3'd0, run};
@@ -365,6 +356,21 @@ module gro_regs_bank (
         default: local_rdata = '0;
       endcase
     end
+  end
+
+  // The address table is placed beside the parser, which reads it whole, so its read mux is
+  // registered on its own and the result crosses the die in the next cycle.
+  logic [31:0] table_rdata;
+
+  always_comb begin
+    case (field)
+      3'd0: table_rdata = entry_addr[31:0];
+      3'd1: table_rdata = entry_addr[63:32];
+      3'd2: table_rdata = entry_addr[95:64];
+      3'd3: table_rdata = entry_addr[127:96];
+      3'd4: table_rdata = {30'd0, laddr_v6[entry], laddr_valid[entry]};
+      default: table_rdata = '0;
+    endcase
   end
 
   // status words, with the slices' bist state read just before
@@ -418,6 +424,7 @@ module gro_regs_bank (
   // the link loads the address with start. the link holds every request field until done.
   logic        start_delayed;
   logic [31:0] local_data;
+  logic [31:0] table_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -429,6 +436,7 @@ module gro_regs_bank (
 
   always_ff @(posedge clk) begin
     local_data <= local_rdata;
+    table_data <= table_rdata;
   end
 
   // request engine, which issues the next slice operation in the cycle the last acknowledge arrives
@@ -561,7 +569,7 @@ module gro_regs_bank (
   // response data, also the base that a local write merges into, with 0 for every write
   always_ff @(posedge clk) begin
     if (state == IDLE && start_delayed) begin
-      rdata <= local_data;
+      rdata <= laddr_region ? table_data : local_data;
     end else if (state == LOCAL || state == CHECK || state == ACCESS) begin
       if (write) begin
         rdata <= 32'd0;
