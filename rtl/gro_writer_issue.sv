@@ -236,16 +236,13 @@ module gro_writer_issue (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r1_valid <= 1'b0;
-      steps_left <= '0;
       rr <= '0;
     end else begin
       if (start) begin
         r1_valid <= 1'b1;
         rr <= win + 2'd1;
-        steps_left <= sel_steps;
       end else if (cont) begin
         r1_valid <= 1'b1;
-        steps_left <= steps_left - 5'd1;
       end else if (r1_adv) begin
         r1_valid <= 1'b0;
       end
@@ -256,13 +253,28 @@ module gro_writer_issue (
 
   gro_slice_gate u_step_gate (
     .clk       (clk),
-    .enable    (start || cont),
+    .enable    (start || cont || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (step_clk)
   );
 
+  // the gate opens only for start, cont or the reset, and of the first two start is the one with
+  // no steps left, so the data inputs select on steps_left and the late start drives the gate alone
+  logic step_first;
+
+  assign step_first = steps_left == 5'd0;
+
   always_ff @(posedge step_clk) begin
-    if (start) begin
+    if (!rst_n)
+      steps_left <= '0;
+    else if (step_first)
+      steps_left <= sel_steps;
+    else
+      steps_left <= steps_left - 5'd1;
+  end
+
+  always_ff @(posedge step_clk) begin
+    if (step_first) begin
       r1_queue <= win;
       r1_rd_a <= sel_rd_a;
       r1_idx_a <= sel_idx_a;
