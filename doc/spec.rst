@@ -1080,7 +1080,10 @@ operation a cycle the top's 1,280 words take about 12,800 cycles (11.4 us), whic
 while a slice's 256 words take about 2,560. The test window reads and writes any word of any macro
 over APB. BIST and the window are refused unless the block is idle, and leaving either clears every
 context valid bit and the free-buffer cache, so no live state is taken from a macro that test has
-written.
+written. The writer stops its own bank reads with a copy of the test enable that follows it by one
+cycle, because the enable comes from the register block across the die. This holds only because
+test is entered and left while the writer is idle. An assertion in the writer, checked in every
+bench run, requires that no bank read is requested while either copy is high.
 
 Verification
 ------------

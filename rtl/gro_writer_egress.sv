@@ -141,6 +141,25 @@ module gro_writer_egress (
     end
   end
 
+  // The read gate takes a copy of tst_en beside the banks, a cycle late, because tst_en comes
+  // from the register block across the die and ends in the issue logic's step select. The test
+  // port is taken and given back only while the writer is idle, so the copy never meets a read.
+  logic test_owned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      test_owned <= 1'b0;
+    else
+      test_owned <= tst_en;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!((tst_en || test_owned) && (rd_a_valid || rd_b_valid)))
+        else $error("bank read requested while the test port owns the banks");
+    end
+  end
+
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic [1:0]        valid;
     logic [1:0][7:0]   row;
@@ -167,7 +186,7 @@ module gro_writer_egress (
 
     // A full write buffer takes its bank and the step waits a cycle. A read of the same step from
     // another bank still goes ahead and is made again, so that no bank waits for another's buffer.
-    assign read_free[b] = !wb_full[b] && !tst_en;
+    assign read_free[b] = !wb_full[b] && !test_owned;
     assign bank_read = read_here[b] && read_free[b];
     assign read_row = read_a_bank[b] ? {rd_a_beat[9:8], rd_a_beat[7:2]} : {rd_b_beat[9:8], rd_b_beat[7:2]};
     assign head_slot = wb_full[b] ? old : valid[1];
