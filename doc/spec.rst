@@ -634,9 +634,11 @@ Host writer
 
 The egress buffer is four ``fakeram_256x128`` banks (``u_egress0`` to ``u_egress3``), 1,024 beats in
 all, holding one 256-beat ring for each slice. Beat n of ring q is in bank n mod 4 at row
-q * 64 + n / 4. The writer takes one beat a cycle from each slice into a small skid buffer.
-``out_ready`` is a credit signal from the writer, high while the slice's ring has room for 16 more
-beats beyond those in flight. Since the largest MSDU is 144 beats, one MSDU always fits its ring.
+q * 64 + n / 4. The writer registers each slice's beats at its input, because the slices are
+placed across the die from the banks, and takes one beat a cycle from each slice into a small skid
+buffer. ``out_ready`` is a credit signal from the writer, high while the slice's ring has room for
+16 more beats beyond those in flight. A beat counts against the ring from the cycle it reaches the
+writer, ahead of the input register. Since the largest MSDU is 144 beats, one MSDU always fits its ring.
 
 Each bank makes one access a cycle. A read goes first, and a write that meets it waits in the bank's
 two-entry buffer, from which reads are forwarded. When that buffer is full, the write takes the bank

@@ -28,7 +28,11 @@ module gro_writer_egress (
   input  logic [3:0][127:0]   bank_rdata
 );
 
-  // skid heads, an arriving beat can go straight to its bank
+  // input registers, since the slices sit across the die from the banks
+  logic [3:0]        beat_valid;
+  logic [3:0][127:0] beat_data;
+
+  // skid heads, a registered beat can go straight to its bank
   logic [3:0][127:0] head_data;
   logic [3:0][1:0]   head_bank;
   logic [3:0][3:0]   head_hot;
@@ -68,18 +72,33 @@ module gro_writer_egress (
     assign head_bank[q] = committed[1:0];
     assign head_row[q] = {2'(q), committed[7:2]};
     assign skid_pop[q] = win[0][q] || win[1][q] || win[2][q] || win[3][q];
-    assign push = out_valid[q] && !(bypass && skid_pop[q]);
+    assign push = beat_valid[q] && !(bypass && skid_pop[q]);
     assign commit_count[q] = committed;
     assign free_count[q] = freed;
 
     // wide selects are one-hot and-or terms, which map onto single AO cells
-    assign head_data[q] = ({128{bypass}} & out_data[q]) | ({128{!bypass && !head}} & entry[0])
+    assign head_data[q] = ({128{bypass}} & beat_data[q]) | ({128{!bypass && !head}} & entry[0])
                         | ({128{!bypass && head}} & entry[1]);
 
-    // ring counters and skid pointers, beats count as freed a cycle after the last read
+    // input register
+    logic beat_clk;
+
+    gro_slice_gate u_beat_gate (
+      .clk       (clk),
+      .enable    (out_valid[q]),
+      .scan_en   (scan_en),
+      .gated_clk (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk)
+      beat_data[q] <= out_data[q];
+
+    // ring counters and skid pointers. A beat counts as arrived at the port, so the input register
+    // is inside the credit. Beats count as freed a cycle after the last read.
     always_ff @(posedge clk) begin
       free_beats_q <= free_beats[q];
       if (!rst_n) begin
+        beat_valid[q] <= 1'b0;
         free_q <= 1'b0;
         arrived <= '0;
         committed <= '0;
@@ -93,6 +112,7 @@ module gro_writer_egress (
         logic [8:0] arrived_next;
         logic [8:0] freed_next;
         arrived_next = arrived + 9'(out_valid[q]);
+        beat_valid[q] <= out_valid[q];
         free_q <= free_valid[q];
         freed_next = free_q ? freed + 9'(free_beats_q) : freed;
         arrived <= arrived_next;
@@ -124,7 +144,7 @@ module gro_writer_egress (
       logic [127:0] stored;
 
       always_ff @(posedge entry_clk)
-        stored <= out_data[q];
+        stored <= beat_data[q];
 
       assign entry[k] = stored;
     end
@@ -192,8 +212,8 @@ module gro_writer_egress (
     assign head_slot = wb_full[b] ? old : valid[1];
 
     // the fullest skid buffer wins its bank, ties go round robin. Three pickers run side by side,
-    // so the arriving beats, which come late in the cycle, only reach the last one. Each slice
-    // keeps its head bank one-hot beside the ring counter, which also drives the far queues.
+    // so the new beats only reach the last one. Each slice keeps its head bank one-hot beside the
+    // ring counter, which also drives the far queues.
     logic [3:0] want_full;
     logic [3:0] want_half;
     logic [3:0] want_new;
@@ -211,7 +231,7 @@ module gro_writer_egress (
       for (int q = 0; q < 4; q++) begin
         want_full[q] = skid_count[q] == 2'd2 && head_here[q];
         want_half[q] = skid_count[q] == 2'd1 && head_here[q];
-        want_new[q] = skid_count[q] == 2'd0 && out_valid[q] && head_here[q];
+        want_new[q] = skid_count[q] == 2'd0 && beat_valid[q] && head_here[q];
       end
     end
 
