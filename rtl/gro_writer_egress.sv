@@ -39,6 +39,8 @@ module gro_writer_egress (
   logic [3:0][7:0]   head_row;
   logic [3:0][1:0]   skid_count;
   logic [3:0]        skid_pop;
+  logic [3:0][1:0]   skid_count_next;
+  logic [3:0][3:0]   head_hot_next;
 
   // bank side
   logic [3:0]        read_a_bank;
@@ -47,6 +49,26 @@ module gro_writer_egress (
   logic [3:0]        wb_full;
   logic [3:0][3:0]   win;
   logic [3:0][127:0] bank_out;
+
+  // the pick in its plain form, a single picker over the fullest level, for the check below
+  function automatic logic [3:0] reference_pick(input logic [3:0][1:0] count, input logic [3:0] valid,
+                                                input logic [3:0] here, input logic [1:0] first);
+    logic [3:0] full;
+    logic [3:0] half;
+    logic [3:0] fresh;
+    logic [3:0] want;
+    logic [3:0] rotated;
+    logic [3:0] lowest;
+    for (int q = 0; q < 4; q++) begin
+      full[q] = count[q] == 2'd2 && here[q];
+      half[q] = count[q] == 2'd1 && here[q];
+      fresh[q] = count[q] == 2'd0 && valid[q] && here[q];
+    end
+    want = (full != 4'd0) ? full : ((half != 4'd0) ? half : fresh);
+    rotated = 4'({want, want} >> first);
+    lowest = rotated & ~(rotated - 4'd1);
+    return 4'({lowest, lowest} << first >> 4);
+  endfunction
 
   // checks wait until the core reset has acted, because before the first edge even the
   // synchronized reset is unknown
@@ -73,6 +95,8 @@ module gro_writer_egress (
     assign head_row[q] = {2'(q), committed[7:2]};
     assign skid_pop[q] = win[0][q] || win[1][q] || win[2][q] || win[3][q];
     assign push = beat_valid[q] && !(bypass && skid_pop[q]);
+    assign skid_count_next[q] = skid_count[q] + 2'(push) - 2'(skid_pop[q] && !bypass);
+    assign head_hot_next[q] = skid_pop[q] ? {head_hot[q][2:0], head_hot[q][3]} : head_hot[q];
     assign commit_count[q] = committed;
     assign free_count[q] = freed;
 
@@ -122,11 +146,11 @@ module gro_writer_egress (
           tail <= !tail;
         if (skid_pop[q]) begin
           committed <= committed + 9'd1;
-          head_hot[q] <= {head_hot[q][2:0], head_hot[q][3]};
           if (!bypass)
             head <= !head;
         end
-        skid_count[q] <= skid_count[q] + 2'(push) - 2'(skid_pop[q] && !bypass);
+        head_hot[q] <= head_hot_next[q];
+        skid_count[q] <= skid_count_next[q];
       end
     end
 
@@ -211,35 +235,47 @@ module gro_writer_egress (
     assign read_row = read_a_bank[b] ? {rd_a_beat[9:8], rd_a_beat[7:2]} : {rd_b_beat[9:8], rd_b_beat[7:2]};
     assign head_slot = wb_full[b] ? old : valid[1];
 
-    // the fullest skid buffer wins its bank, ties go round robin. Three pickers run side by side,
-    // so the new beats only reach the last one. Each slice keeps its head bank one-hot beside the
-    // ring counter, which also drives the far queues.
+    // The fullest skid buffer wins its bank, ties go round robin. The pick depends on registers
+    // alone, so it is made a cycle ahead from their next values and held in a register of its own,
+    // which keeps the pickers off the wide data selects. Each slice keeps its head bank one-hot
+    // beside the ring counter, which also drives the far queues.
     logic [3:0] want_full;
     logic [3:0] want_half;
     logic [3:0] want_new;
     logic [3:0] pick_full;
     logic [3:0] pick_half;
     logic [3:0] pick_new;
+    logic [3:0] pick_next;
     logic [3:0] pick;
-    logic [3:0] head_here;
+    logic [1:0] write_rr_next;
+    logic [3:0] here_next;
 
     for (genvar q = 0; q < 4; q++) begin : g_head
-      assign head_here[q] = head_hot[q][b];
+      assign here_next[q] = head_hot_next[q][b];
     end
 
     always_comb begin
       for (int q = 0; q < 4; q++) begin
-        want_full[q] = skid_count[q] == 2'd2 && head_here[q];
-        want_half[q] = skid_count[q] == 2'd1 && head_here[q];
-        want_new[q] = skid_count[q] == 2'd0 && beat_valid[q] && head_here[q];
+        want_full[q] = skid_count_next[q] == 2'd2 && here_next[q];
+        want_half[q] = skid_count_next[q] == 2'd1 && here_next[q];
+        want_new[q] = skid_count_next[q] == 2'd0 && out_valid[q] && here_next[q];
       end
     end
 
-    gro_writer_pick u_pick_full (.want(want_full), .first(write_rr), .pick(pick_full));
-    gro_writer_pick u_pick_half (.want(want_half), .first(write_rr), .pick(pick_half));
-    gro_writer_pick u_pick_new (.want(want_new), .first(write_rr), .pick(pick_new));
+    gro_writer_pick u_pick_full (.want(want_full), .first(write_rr_next), .pick(pick_full));
+    gro_writer_pick u_pick_half (.want(want_half), .first(write_rr_next), .pick(pick_half));
+    gro_writer_pick u_pick_new (.want(want_new), .first(write_rr_next), .pick(pick_new));
 
-    assign pick = (want_full != 4'd0) ? pick_full : ((want_half != 4'd0) ? pick_half : pick_new);
+    assign pick_next = (want_full != 4'd0) ? pick_full : ((want_half != 4'd0) ? pick_half : pick_new);
+    assign write_rr_next = (cand_any && !tst_en) ? 2'(cand_slice + 2'd1) : write_rr;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        pick <= '0;
+      else
+        pick <= pick_next;
+    end
+
     assign cand_any = pick != 4'd0;
     assign cand_slice = {pick[3] || pick[2], pick[3] || pick[1]};
     assign win[b] = tst_en ? 4'd0 : pick;
@@ -283,8 +319,7 @@ module gro_writer_egress (
           old <= !push_slot;
         end
         valid <= next_valid;
-        if (cand_any && !tst_en)
-          write_rr <= 2'(cand_slice + 2'd1);
+        write_rr <= write_rr_next;
       end
     end
 
@@ -324,10 +359,19 @@ module gro_writer_egress (
     assign bank_out[b] = ({128{out_sel[0]}} & bank_rdata[b]) | ({128{out_sel[1]}} & word[0])
                        | ({128{out_sel[2]}} & word[1]);
 
+    // the registered pick must be the one the present registers give
+    logic [3:0] here;
+
+    for (genvar q = 0; q < 4; q++) begin : g_here
+      assign here[q] = head_hot[q][b];
+    end
+
     always @(posedge clk) begin
       if (rst_n && reset_seen) begin
         assert (!(wb_push && wb_full[b] && !wb_pop))
           else $error("write buffer of bank %0d overflows", b);
+        assert (pick == reference_pick(skid_count, beat_valid, here, write_rr))
+          else $error("registered pick of bank %0d differs from its registers", b);
       end
     end
   end
