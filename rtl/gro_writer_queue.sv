@@ -180,7 +180,13 @@ module gro_writer_queue
   logic [4:0] len_after;
   logic [4:0] reads_after;
 
-  assign block_pos = buf_base_block + cmd_data.dst_off[7:4];
+  // BUF_BASE is written only while idle, so the queue keeps its own copy, a cycle late
+  logic [3:0] base_block;
+
+  always_ff @(posedge clk)
+    base_block <= buf_base_block;
+
+  assign block_pos = base_block + cmd_data.dst_off[7:4];
   assign block_left = 5'd16 - 5'(block_pos);
   assign cmd_src_rem = src_beats - 9'(skew);
   assign cmd_len = (dst_beats < 9'(block_left)) ? dst_beats[4:0] : block_left;
@@ -416,11 +422,21 @@ module gro_writer_queue
     cq_offset <= offset_next;
   end
 
+  // the queue enable comes from the register block across the die and takes effect a cycle late
+  logic enabled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      enabled <= 1'b0;
+    else
+      enabled <= queue_en;
+  end
+
   always_comb begin
     cq_req = 1'b0;
     if (head_ok && !head_load && !b_err && room_for_burst) begin
       if (cq_done)
-        cq_req = queue_en && !full_q && !comp_block && tag_valid != 2'b11;
+        cq_req = enabled && !full_q && !comp_block && tag_valid != 2'b11;
       else
         cq_req = 1'b1;
     end
