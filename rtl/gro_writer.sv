@@ -175,28 +175,25 @@ module gro_writer
     .rdata (bank_rdata[3])
   );
 
-  // B responses, registered before they are counted
+  // B responses, registered before they are counted. The ID is decoded ahead of the register,
+  // so each queue's valid can be placed beside its queue.
   logic       b_valid_q;
-  logic [3:0] b_id_q;
   logic       b_error_q;
   logic [3:0] b_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b_valid_q <= 1'b0;
+      b_valid <= '0;
     end else begin
       b_valid_q <= m_axi_bvalid;
+      for (int q = 0; q < 4; q++)
+        b_valid[q] <= m_axi_bvalid && m_axi_bid == {2'b00, 2'(q)};
     end
   end
 
   always_ff @(posedge clk) begin
-    b_id_q <= m_axi_bid;
     b_error_q <= m_axi_bresp[1];
-  end
-
-  always_comb begin
-    for (int q = 0; q < 4; q++)
-      b_valid[q] = b_valid_q && b_id_q == {2'b00, 2'(q)};
   end
 
   // command queues
