@@ -88,10 +88,12 @@ foreach inst [$block getInsts] {
 }
 
 # The second stage of a synchronizer is the flop that its first stage's QN reaches, directly
-# or through one inverter or buffer.
+# or through inverters and buffers. Placement repair had put a buffer between the stages of a
+# register block synchronizer whose first stage lay 158 um from its second, so a chain of up to
+# eight is followed.
 proc sync_partner {inst} {
   set pending [list [[$inst findITerm QN] getNet]]
-  for {set depth 0} {$depth < 2} {incr depth} {
+  for {set depth 0} {$depth < 9} {incr depth} {
     set next {}
     foreach net $pending {
       foreach iterm [$net getITerms] {
