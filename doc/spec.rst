@@ -887,7 +887,7 @@ M3, M5 and M7 at 35% of their tracks. The slice pitch is the slice height plus a
 channel limit, rounded down to a 1.728 x 4.32 um grid that is common to the rows, the sites and
 every signal track, so the abstract's pins land on the top's tracks. At half the tracks, global
 routing overflowed in both columns. The implemented column is top placement 13 (*Top placements 12
-and 13, trees 3 to 5 and the first global routes*).
+and 13, trees 3 to 6 and the first global routes*).
 
 .. list-table::
    :header-rows: 1

@@ -299,6 +299,87 @@ without macros, fill or taps.
      - not run
      - not run
      - 11,281
+   * - top placement 12
+     - gro_top
+     - detailed placement
+     - -262.7 / -292.7
+     - -463,793 / -598,967
+     - -3.5
+     - not run
+     - not run
+     - 9,381
+   * - top tree 3
+     - gro_top
+     - clock tree
+     - -524.1
+     - -929,402
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 9,901
+   * - top global route 1
+     - gro_top
+     - stopped in overflow iterations
+     - n/a
+     - n/a
+     - n/a
+     - 640,309 before iterations
+     - not run
+     - n/a
+   * - top placement 13
+     - gro_top
+     - detailed placement
+     - -49.8 / -79.8
+     - -5,026 / -21,644
+     - +3.4
+     - not run
+     - not run
+     - 10,043
+   * - top tree 4
+     - gro_top
+     - stopped in hold repair
+     - -329.3 after setup repair
+     - n/a
+     - -221.8 at hold repair start
+     - not run
+     - not run
+     - n/a
+   * - top tree 5
+     - gro_top
+     - stopped after the SRAM and slice feeds
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - not run
+     - n/a
+   * - top tree 6
+     - gro_top
+     - clock tree
+     - -444.9
+     - -205,333
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,741
+   * - top global route 2
+     - gro_top
+     - stopped in overflow iterations
+     - n/a
+     - n/a
+     - n/a
+     - 219,038 before iterations
+     - not run
+     - n/a
+   * - top placement 14
+     - gro_top
+     - detailed placement
+     - -15.4 / -45.4
+     - -37 / -1,849
+     - -1.4
+     - not run
+     - not run
+     - 10,162
 
 The deciding runs have their own records:
 
@@ -312,6 +393,8 @@ The deciding runs have their own records:
 - slice placement 8, tree 3 and global route 3: *Slice scan order by clock branch*
 - slice route 1, the ECO, the stream and sign-off: *Slice detailed route and first stream*
 - top placements 10 and 11 and top trees 1 and 2: *Top placements 10 and 11 and the top's first clock trees*
+- top placements 12 to 14, top trees 3 to 6 and top global routes 1 and 2: *Top placements 12 and
+  13, trees 3 to 6 and the first global routes* and *Top placement 14*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 11, and ``gro_slice.route.png`` from the

@@ -51,3 +51,122 @@ A top tree needs the slices' clock pins fed early enough that the top registers 
 internal arrival without a delay chain, and the gated branches balanced against the free ones.
 That, the read mux and the long routes from the far slices are open. Global routing of tree 2 was
 started and stopped after 18 minutes in its overflow iterations, so the top has no route yet.
+
+Top placements 12 and 13, trees 3 to 6 and the first global routes
+==================================================================
+
+Placement 12 repeats placement 11 with the slice's views written from its final database, one
+corner a session. The routed slice's clock tree path is 137 to 230 ps at SS, against 246 to 329 ps
+in the tree's estimate, so every path out of a slice is about 100 ps shorter. Placement 13 then
+widens the side columns and buffers the nets that reach several slices, both from the global
+route of tree 3 below.
+
+Tree 3: the slices and SRAMs held off the tree
+----------------------------------------------
+
+``flow/gro_top/clock.tcl`` now disconnects the four slice clock pins and the five SRAM clock pins
+before the tree is built, so that the tree builder sees only the registers and the clock gates.
+The SRAMs are then hung on the tree, and the slices on a feed of their own from the port, which
+is delayed by BUFx4 cells until the slices' flops (pin arrival plus the mean clock tree path of
+the view, 183 ps) meet the mean arrival at the top's flops::
+
+    clock: balance 0: top flops 731.5 ps, slice flops 492.9 ps (pins + 183.2), gap 241.0 ps
+    clock: balance 10: top flops 731.7 ps, slice flops 748.8 ps (pins + 183.2), gap -17.1 ps
+
+The tree builder still inserts about 110 delay buffers to balance the register tree against the
+clock gates' subtrees, so the top's flops arrive at 730 ps on average, and the gated flops are
+spread from 275 to 880 ps. Setup at SS is -524 ps, at the clock gates' enables, whose clock pins
+arrive ahead of the gated flops by the depth of their subtrees. Hold repair took 4,570 buffers.
+In the first attempt all SRAMs hung on the nearest free leaf, one of them 210 um away and shared
+by three SRAMs, and hold at the banks' write data failed by 401 ps. Each SRAM now takes a buffer of
+its own.
+
+Global route of tree 3
+----------------------
+
+Global routing did not converge. Each overflow iteration took about 3.5 minutes, and the run was
+stopped at its 13th of 50. A run with no iterations showed where the overflow lies::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M3             1832019        933173           50.94%             2 / 177 / 319372
+    M5             1652706        689861           41.74%             1 / 109 / 186781
+    Total          8795560       2492905           28.34%            29 / 298 / 640309
+
+Binned by position, most of the vertical overflow lies in the first 11 um of each slice's west
+edge, where the abstract blocks M1 to M6, and most of the nets there are buses that the spine
+sends to several slices (``hdr_data``, ``in_data``, ``in_tcp_mask``). Their trees run along the line
+of slice pins, which lies inside the blocked edge. A buffer beside each slice pin of such a net
+(1,077 nets, 2,166 buffers in the trial) cut the worst edge from 177 to 31 tracks on M3 and the
+total overflow to 409,615. What remained was the columns themselves, about 30 tracks a row short
+in the west and 86 in the east beside the egress banks, and the horizontal crossings over
+``u_slice2`` that the router would move to the channels in its iterations. Lower layer
+adjustments (0.1 to 0.2) alone left 509,337, and a shifted routing grid changed nothing.
+
+Placement 13
+------------
+
+The columns are now sized for the slice buses at 35% of the vertical tracks instead of half,
+which makes them 57.0 and 53.6 um wide and the die 229.99 x 747.36 um, and
+``flow/lib/split_inputs.tcl`` buffers the nets into several slices (1,140 nets, 2,292 buffers)
+ahead of placement repair. Placed timing improved far more than the routing figures alone would
+suggest, since the columns are no longer packed::
+
+    place: wns_sdc_ps -49.8
+    place: tns_sdc_ps -5026.4
+    place: wns_ps -79.8
+    place: utilization_pct 58.0
+
+The worst paths are now ``u_slice0`` to the register block's ``access_wdata`` in the south band
+(-80 ps with the skew allowance) and ``u_slice0`` to the egress banks' write data (-61 ps).
+
+Trees 4 to 6: the SRAMs' clocks
+-------------------------------
+
+Tree 4 hung each SRAM on a buffer of its own from the nearest branch above the leaves. The banks
+were then clocked 77 to 229 ps ahead of the flops' mean of 770 ps, and hold failed by 222 ps at
+the start of hold repair (worst at ``u_writer.u_buffer.g_bank[2].g_slot[0].stored_word[8]``), so
+the run was stopped. Tree 5 chose among all free tree buffers by arrival, with a BUFx8 and 35 ps allowed for
+it, and clocked the SRAMs 13 to 143 ps late, because the buffer and its wire took 84 to 185 ps.
+Tree 6 allows 90 ps for a BUFx12 and counts 0.5 ps a micron against distance:
+
+======================== ============ ============ ============
+SRAM clock (ps at SS)    tree 4       tree 5       tree 6
+======================== ============ ============ ============
+``u_egress0``            693.0        785.6        781.2
+``u_egress1``            669.9        769.7        764.7
+``u_egress2``            541.3        819.6        731.9
+``u_egress3``            587.1        827.7        742.3
+``u_freebuf``            601.5        899.6        755.6
+flops' mean              770.0        757.2        757.4
+======================== ============ ============ ============
+
+Tree 6 took 12 delay buffers on the slice feed and ended 9.5 ps from balance. Its register arrivals
+still spread from 312 to 894 ps. The clock gates' own clock pins arrive about 475 ps before the
+latest gated flops, so their enables fail setup (-306 ps after setup repair, in the writer's slice
+entries), and hold repair took 9,817 buffers, which left setup at -445 ps at SS (FF +20.7 ps).
+
+Global route 2, of tree 6, started with 219,038 overflow (Max V 49 on M3, against 177 in global
+route 1) and took about 5 minutes for each overflow iteration. It was stopped at its 13th of 50.
+The remaining overflow is spread along the columns and over ``u_slice2``.
+
+Top placement 14
+================
+
+Placement 14 takes the RTL of seven changes to the top's own units, each made for a failing path
+of the earlier placements: the local address table's read mux ends in its own register, the
+writer's step registers select on their own count rather than on the late start, the banks' read
+gate takes a local copy of the test enable, each slice's beats are registered at the writer's
+input, each bank's pick is made a cycle ahead, each command queue keeps local copies of its enable
+and of the buffer base, and the B response's ID is decoded ahead of its register. The latency
+stays 16 cycles and every bench run passes. Synthesis gives 51,652 cells for the top's own logic.
+With the floorplan of placement 13::
+
+    place: wns_sdc_ps -15.4
+    place: tns_sdc_ps -36.6
+    place: wns_ps -45.4
+    place: tns_ps -1848.5
+
+The worst paths run from the register block's window enable to the egress banks' registered pick
+(-45 ps with the skew allowance), through a queue's ring slot to its completion-full flag, and
+from ``u_egress3``'s read data to the AXI write data. The tree's skew between gated and free flops,
+not placement, is now what the top's timing depends on.

@@ -14,8 +14,9 @@ egress banks and one 256x64 free-buffer cache at the top.
 ![Placed top level, slices stacked north to south](runs/gro_top.place.png)
 
 **The design is not signed off.** The slice has been taken through scan, clock tree, routing, an
-ECO, fill and its stream, and `signoff run` has run on it in full. The top is placed and has a
-first clock tree, which is not usable yet, so it has no route or stream. See the table below and
+ECO, fill and its stream, and `signoff run` has run on it in full. The top is placed within 2% of
+the period with ideal clocks (top placement 14), but its clock tree still spreads the gated flops
+over about 580 ps and its global route has not converged, so it has no route or stream. See the table below and
 [runs](runs/runs.rst).
 
 ![Routed slice](runs/gro_slice.route.png)
@@ -79,16 +80,16 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | -6.4 ps WNS on 25 endpoints, **missed** (from `rst_n`) | slice sign-off, after the ECO |
 | hold at FF, slice | >= 0 | +3.5 ps | slice sign-off |
-| core clock at SS, top | 888 ps, WNS >= 0 | -405.2 ps placed with ideal clocks, -768.3 ps after the first tree | top placement 11, top tree 2 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -15.4 ps placed with ideal clocks (-45.4 ps with 30 ps for skew); -444.9 ps after the tree of the previous RTL | top placement 14, top tree 6 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| SLVT share of cells | <= 28% | slice 3.4% after global route, top 7.7% after the tree | slice global route 3, top tree 2 |
+| SLVT share of cells | <= 28% | slice 3.4% after global route, top 4.9% placed | slice global route 3, top placement 14 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
-| channels between slices | <= 12 um | 10.80 um | top placement 5 (`make targets`) |
+| channels between slices | <= 12 um | 10.80 um | top placement 14 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice route 1, `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.47% against its 0.5% share (pass); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate) | slice sign-off; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 51,701 synthesized, **over** | top placement 11 |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 51,652 synthesized, **over** | top placement 14 |
 | mutants caught | 85% all, 70% control | pass at both levels | `make test` (`mutants`) |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, clocks and electrical fail (listed in `signoff/pending`) | slice sign-off (`runs/signoff.csv`) |
@@ -96,13 +97,15 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 
 ## Open items
 
-- The top misses setup by 405 ps after placement. The register read mux spans the die from the
-  local address table, the test window enable reaches the writer's step register, the far slice's
-  data reaches the egress banks across about 600 um, and the writer's strip is 700 um long
-  (*Top placements 10 and 11 and the top's first clock trees*).
-- The top's clock tree is not usable yet: register arrivals reach 1,281 ps against 411 ps at the
-  slice pins, and hold repair added 18,557 buffers. The top has no route, stream or sign-off run.
-- The top's own logic is 51,701 cells against 42,000 (listed in `signoff/pending`).
+- The top's clock tree: the tree builder balances the clock gates' subtrees against the free
+  registers coarsely, so register arrivals spread from 312 to 894 ps, the clock gates' enables
+  fail setup by about 300 ps, and hold repair takes about 10,000 buffers (top tree 6). The slices
+  and SRAMs are fed by the flow itself and balanced to the flops' mean (*Top placements 12 and 13,
+  trees 3 to 6 and the first global routes*).
+- The top's global route has not converged: about 5 minutes an overflow iteration from 219,038
+  overflow (top global route 2). The top has no route, stream or sign-off run, and the IR feed
+  points at the bumps are not yet in the top's sign-off configuration.
+- The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - The slice's sign-off misses are listed in `signoff/pending` with their figures: setup -6.4 ps
   from the `rst_n` port through the reset's fanout, two clock pins at 61.8 ps slew at TT against
   60 ps, one data pin over the slew limit, and eight ports that meet logic with no buffer.
@@ -112,6 +115,11 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
   since the writer gates its valids by the core reset too; a registered gate would move the
   release edge that the interface specification gives.
 - Review row DR7b (a stall with the age timer off and few buffer ids) is open.
+- The writer's command queues copy `BUF_BASE` a cycle late and rely on the interface's rule that
+  it is written only while idle. No bench run or assertion checks that rule.
+- A hand-made mutant of the egress bank picker (the pick among the fullest skid buffers taking the
+  present round-robin pointer instead of the next one) passed all twelve bench runs. Sign-off's own
+  mutant check passes at both levels, but the bench does not tell those two pickers apart.
 - The slice still takes about 4,000 hold buffers on data inputs, from about 80 ps of spread
   between gated clock branches.
 - Flat timing across the levels, the IR sums for each slice placement on a final top, and the
