@@ -397,5 +397,5 @@ The deciding runs have their own records:
   13, trees 3 to 6 and the first global routes* and *Top placement 14*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 11, and ``gro_slice.route.png`` from the
+placed databases of slice placement 8 and top placement 14, and ``gro_slice.route.png`` from the
 final database of slice route 1.
