@@ -2,7 +2,7 @@ Richelieu-GRO integration notes
 ===============================
 
 Richelieu-GRO is delivered as one hard block, ``gro_top``, in ASAP7. As placed it measures
-229.99 x 747.36 um (top placement 13, *Runs*), against the 150 x 600 um of the plan, because both
+254.18 x 747.36 um (top placement 15, *Runs*), against the 150 x 600 um of the plan, because both
 levels synthesized to far more logic than planned and its side columns are sized for the slice
 buses. It contains four hardened ``gro_slice``
 partitions and 17 SRAM macros. Its signals use M7 and below, and M8 and M9 carry its power grid
@@ -101,9 +101,9 @@ Bumps and power
 The block's bumps lie at (25 + 50i, 25 + 50j) um from its lower left corner, five columns and
 fifteen rows, VDD where i + j is even and VSS where it is odd (38 VDD and 37 VSS). The block must be
 placed with its lower left corner on a point of the chip's 50 um grid that puts these positions
-on the chip's bumps with the same polarity. The placed die sides (229.99 and 747.36 um) are not
+on the chip's bumps with the same polarity. The placed die sides (254.18 and 747.36 um) are not
 whole multiples of 50 um, so a neighbouring block that abuts the east or north edge is off the
-grid. A die of 250 x 750 um would restore that, and has not been adopted.
+grid. A die of 300 x 750 um would restore that, and has not been adopted.
 
 The peak workload (a full window of minimum segments over more flows than contexts) was planned
 at about 118 mW at 0.7 V, 63 mW of it in the SRAMs. The first IR run (*Top grid and static IR

@@ -886,8 +886,9 @@ units as synthesis reports them, at 54%, and the slice pins it must carry past i
 M3, M5 and M7 at 35% of their tracks. The slice pitch is the slice height plus at most the 12 um
 channel limit, rounded down to a 1.728 x 4.32 um grid that is common to the rows, the sites and
 every signal track, so the abstract's pins land on the top's tracks. At half the tracks, global
-routing overflowed in both columns. The implemented column is top placement 13 (*Top placements 12
-and 13, trees 3 to 6 and the first global routes*).
+routing overflowed in both columns. The east column adds the two needs instead, because the
+writer's cells crowd along the bank column and its own buses to the banks come on top of the slice
+buses. The implemented column is top placement 15 (*Top placements 14 and 15*).
 
 .. list-table::
    :header-rows: 1
@@ -911,19 +912,20 @@ and 13, trees 3 to 6 and the first global routes*).
      - routes of the 630 west slice pins (56.0 um), wider than the parser's and spine's cells need
    * - east column
      - 33.25 um
-     - 53.57 um
-     - routes of the 343 east slice pins (30.5 um), the 16.72 um banks and two halos
+     - 77.76 um
+     - routes of the 343 east slice pins (30.5 um), the writer's cells at 54% over the bank column's
+       height, the 16.72 um banks and two halos
    * - south band
      - 22.14 um
      - 12.96 um
      - 1,529 um2 of register, BIST and synchronizer cells at 54% across the core
    * - die
      - 150.00 x 600.00 um
-     - 229.99 x 747.36 um
+     - 254.18 x 747.36 um
      - columns and slice wide, south band and stack tall, 1.08 um margins
    * - utilization
      -
-     - 58.0%
+     - 52.4%
      - cells and macros over the core
 
 No placement region is set for the local address table (1,040 flops of the register block),
@@ -933,7 +935,7 @@ next cycle.
 
 Bumps lie on a 50 um grid at (25 + 50i, 25 + 50j) um of the die, VDD where i + j is even and VSS
 where it is odd. Because the slice pitch is not a multiple of 50 um, each slice meets the grid at
-its own offset. The table below is taken from the placed slice origins of top placement 13.
+its own offset. The table below is taken from the placed slice origins of top placement 15.
 
 .. list-table::
    :header-rows: 1
@@ -969,7 +971,7 @@ west and 49.66 um east of the slices.
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The 229.99 x 747.36 um die holds 5 x 15 bumps, 38 VDD and 37 VSS. The slice grid is M1 and M2 rails, M5
+The 254.18 x 747.36 um die holds 5 x 15 bumps, 38 VDD and 37 VSS. The slice grid is M1 and M2 rails, M5
 and M6 straps at 5.4 um over the whole outline, and M4-to-M5 grids over the SRAMs, with the M6
 straps as its supply pins. Since the straps span the slice, the top's M7 reaches them at every
 crossing whatever the slice's offset. The top grid was sized by the first IR run (*Top grid and

@@ -380,6 +380,15 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,162
+   * - top placement 15
+     - gro_top
+     - detailed placement, global route without the tree
+     - +16.5 / -13.5
+     - 0 / -90
+     - +3.3
+     - 77,708 before iterations
+     - not run
+     - 10,092
 
 The deciding runs have their own records:
 
@@ -393,8 +402,8 @@ The deciding runs have their own records:
 - slice placement 8, tree 3 and global route 3: *Slice scan order by clock branch*
 - slice route 1, the ECO, the stream and sign-off: *Slice detailed route and first stream*
 - top placements 10 and 11 and top trees 1 and 2: *Top placements 10 and 11 and the top's first clock trees*
-- top placements 12 to 14, top trees 3 to 6 and top global routes 1 and 2: *Top placements 12 and
-  13, trees 3 to 6 and the first global routes* and *Top placement 14*
+- top placements 12 to 15, top trees 3 to 6 and top global routes 1 and 2: *Top placements 12 and
+  13, trees 3 to 6 and the first global routes* and *Top placements 14 and 15*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 14, and ``gro_slice.route.png`` from the

@@ -149,8 +149,8 @@ Global route 2, of tree 6, started with 219,038 overflow (Max V 49 on M3, agains
 route 1) and took about 5 minutes for each overflow iteration. It was stopped at its 13th of 50.
 The remaining overflow is spread along the columns and over ``u_slice2``.
 
-Top placement 14
-================
+Top placements 14 and 15
+========================
 
 Placement 14 takes the RTL of seven changes to the top's own units, each made for a failing path
 of the earlier placements: the local address table's read mux ends in its own register, the
@@ -170,3 +170,31 @@ The worst paths run from the register block's window enable to the egress banks'
 (-45 ps with the skew allowance), through a queue's ring slot to its completion-full flag, and
 from ``u_egress3``'s read data to the AXI write data. The tree's skew between gated and free flops,
 not placement, is now what the top's timing depends on.
+
+Placement 15: the east column and the trunks
+--------------------------------------------
+
+A global route of placement 14 without a tree (``-congestion_iterations 0``) still overflowed by
+196,179, most of it vertical: in the east column beside the banks, where the writer's cells crowd
+along the bank column rather than the whole stack and its own buses to the banks come on top of
+the slice buses, and in the west along the line of split buffers, which all stood 1 um from the
+slice edge so that every broadcast net's trunk took the same track line. Placement 15 adds the
+writer's cell area over the bank column's height to the east column's route need instead of
+taking the larger of the two (east column 77.76 um, die 254.18 x 747.36 um), and sets each net's
+split buffers at one of twelve distances from the pin edge.
+
+=============================== ============= =============
+figure                          placement 14  placement 15
+=============================== ============= =============
+WNS at placement, 27 ps (ps)    -15.4         +16.5
+WNS with skew allowance (ps)    -45.4         -13.5
+utilization                     58.0%         52.4%
+overflow, no tree, no iteration 196,179       77,708
+of it on M3 and M5              110,450       20,493
+of it on M2, M4 and M6          77,006        56,216
+=============================== ============= =============
+
+In the router's congestion report, 22,622 of the 22,899 units of horizontal overflow lie at gcells
+of zero capacity over ``u_slice2``, where nets from the west column to the east cross the slice in a straight line that
+the overflow iterations must move to the channels. The vertical remainder lies in the west column
+within 20 um of the slices, where the split buffers stand.

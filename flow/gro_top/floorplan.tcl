@@ -81,10 +81,17 @@ foreach mterm [$slice_master getMTerms] {
     incr east_pins
   }
 }
+# The writer's cells crowd along the bank column rather than the whole stack, and its own buses
+# to the banks come on top of the slice buses, so the east column adds the two needs. Taking the
+# larger left the east column about 95 tracks a row short (top global route 2).
+set column_height 0.0
+foreach inst $srams {
+  set column_height [expr {$column_height + [[$inst getMaster] getHeight] / $dbu + 2 * $macro_halo}]
+}
 set west_route [expr {2 * $west_pins / $tracks_per_um}]
 set east_route [expr {2 * $east_pins / $tracks_per_um}]
 set west_width [snap_up [expr {max($area(west) / $column_utilization / $stack_height, $west_route)}] $grid_x]
-set east_width [snap_up [expr {max($area(east) / $column_utilization / $stack_height, $east_route) + $sram_width + 2 * $macro_halo}] $grid_x]
+set east_width [snap_up [expr {$area(east) / $column_utilization / $column_height + $east_route + $sram_width + 2 * $macro_halo}] $grid_x]
 puts [format "floorplan: slice pins %d west, %d east; routes need %.1f and %.1f um" $west_pins $east_pins $west_route $east_route]
 set core_width [expr {$west_width + $slice_width + $east_width}]
 set south_height [snap_up [expr {$area(south) / $column_utilization / $core_width}] $grid_y]
@@ -120,10 +127,6 @@ foreach index {0 1 2 3} {
   lappend order [lsearch -inline -glob [lmap inst $srams {$inst getName}] *u_egress$index*]
 }
 lappend order [lsearch -inline -glob [lmap inst $srams {$inst getName}] *u_freebuf*]
-set column_height 0.0
-foreach name $order {
-  set column_height [expr {$column_height + [[[$block findInst $name] getMaster] getHeight] / $dbu + 2 * $macro_halo}]
-}
 set sram_x [expr {$core_margin + $core_width - $sram_width - 0.048}]
 set sram_top [expr {$core_margin + $south_height + ($stack_height + $column_height) / 2}]
 foreach name $order {

@@ -2,7 +2,10 @@
 # along the slices' pin edge, which the abstracts block, and global routing overflowed there by
 # up to 177 tracks (top tree 3).
 set split_master [[ord::get_db] findMaster $split_block_inputs]
-set split_gap [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+# Each net's buffers stand at one of 24 distances from the pin edge, up to 52 um, so that the
+# nets' trunks spread over the column instead of sharing one track line beside the slices (top
+# global route 2).
+set split_step [expr {round(2.16 * [$block getDbUnitsPerMicron])}]
 set split_count 0
 set split_nets 0
 set clock_nets {}
@@ -25,6 +28,7 @@ foreach net [$block getNets] {
     continue
   }
   incr split_nets
+  set split_gap [expr {$split_step * (1 + $split_nets % 24)}]
   foreach iterm $pins {
     set pin_box [$iterm getBBox]
     set inst_box [[$iterm getInst] getBBox]
