@@ -888,7 +888,7 @@ channel limit, rounded down to a 1.728 x 4.32 um grid that is common to the rows
 every signal track, so the abstract's pins land on the top's tracks. At half the tracks, global
 routing overflowed in both columns. The east column adds the two needs instead, because the
 writer's cells crowd along the bank column and its own buses to the banks come on top of the slice
-buses. The implemented column is top placement 15 (*Top placements 14 and 15*).
+buses. The implemented column is top placement 15 (*Top placements 14 to 16*).
 
 .. list-table::
    :header-rows: 1

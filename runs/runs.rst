@@ -380,6 +380,15 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,162
+   * - top tree 7
+     - gro_top
+     - clock tree (of placement 14)
+     - -370.4
+     - -327,442
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 11,095
    * - top placement 15
      - gro_top
      - detailed placement, global route without the tree
@@ -389,6 +398,24 @@ without macros, fill or taps.
      - 77,708 before iterations
      - not run
      - 10,092
+   * - top global route 3
+     - gro_top
+     - global route of placement 15 without the tree, 15 overflow iterations
+     - n/a
+     - n/a
+     - n/a
+     - 412 (from 77,708)
+     - not run
+     - n/a
+   * - top placement 16
+     - gro_top
+     - detailed placement, global route without the tree or iterations
+     - +16.5 / -13.5
+     - 0 / -57
+     - +3.3
+     - 62,945 before iterations
+     - not run
+     - 10,128
 
 The deciding runs have their own records:
 
@@ -402,9 +429,9 @@ The deciding runs have their own records:
 - slice placement 8, tree 3 and global route 3: *Slice scan order by clock branch*
 - slice route 1, the ECO, the stream and sign-off: *Slice detailed route and first stream*
 - top placements 10 and 11 and top trees 1 and 2: *Top placements 10 and 11 and the top's first clock trees*
-- top placements 12 to 15, top trees 3 to 6 and top global routes 1 and 2: *Top placements 12 and
-  13, trees 3 to 6 and the first global routes* and *Top placements 14 and 15*
+- top placements 12 to 16, top trees 3 to 7 and top global routes 1 to 3: *Top placements 12 and
+  13, trees 3 to 6 and the first global routes* and *Top placements 14 to 16*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 14, and ``gro_slice.route.png`` from the
+placed databases of slice placement 8 and top placement 16, and ``gro_slice.route.png`` from the
 final database of slice route 1.

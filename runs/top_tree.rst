@@ -149,8 +149,8 @@ Global route 2, of tree 6, started with 219,038 overflow (Max V 49 on M3, agains
 route 1) and took about 5 minutes for each overflow iteration. It was stopped at its 13th of 50.
 The remaining overflow is spread along the columns and over ``u_slice2``.
 
-Top placements 14 and 15
-========================
+Top placements 14 to 16
+=======================
 
 Placement 14 takes the RTL of seven changes to the top's own units, each made for a failing path
 of the earlier placements: the local address table's read mux ends in its own register, the
@@ -170,6 +170,12 @@ The worst paths run from the register block's window enable to the egress banks'
 (-45 ps with the skew allowance), through a queue's ring slot to its completion-full flag, and
 from ``u_egress3``'s read data to the AXI write data. The tree's skew between gated and free flops,
 not placement, is now what the top's timing depends on.
+
+Tree 7, built on placement 14 with the flow of tree 6, clocks the SRAMs at 758 to 784 ps against
+the flops' mean of 786 ps and the slices' flops 3.9 ps from balance, but its register arrivals
+still spread from 323 to 954 ps. Setup at SS is -370.4 ps after 10,515 hold buffers (FF -7.3 ps,
+hold +10.0 ps at both corners). The tree builder's option ``-balance_levels`` left the arrivals of
+a tree-only run on placement 14 unchanged (free flops 796 to 949 ps, gated 590 to 930 ps).
 
 Placement 15: the east column and the trunks
 --------------------------------------------
@@ -198,3 +204,24 @@ In the router's congestion report, 22,622 of the 22,899 units of horizontal over
 of zero capacity over ``u_slice2``, where nets from the west column to the east cross the slice in a straight line that
 the overflow iterations must move to the channels. The vertical remainder lies in the west column
 within 20 um of the slices, where the split buffers stand.
+
+Global route 3 takes placement 15 without a tree through 15 overflow iterations in 13 minutes. The
+overflow falls from 77,708 to 412, all on M4 and M6 at zero-capacity gcells over ``u_slice2``
+(y = 219 and 340 um), where a few crossing nets were not yet moved to the channels::
+
+    M4             2645999        292224           11.04%             1 /  0 / 206
+    M6             1706015        143462            8.41%             1 /  0 / 206
+    Total         13512399       2380051           17.61%             2 /  0 / 412
+
+So the top's floorplan routes globally. What keeps the top from detailed routing is the tree:
+its gated spread costs about 370 ps of setup and about 10,000 hold buffers.
+
+Placement 16 sets the split buffers at one of 24 distances, up to 52 um from the pin edge, so that
+the broadcast trunks use the whole west column. Placed timing is the same (+16.5 ps, -13.5 ps
+with the skew allowance, TNS -57 ps against -90 ps), and the overflow before iterations falls from
+77,708 to 62,945, the part on M3 and M5 from 20,493 to 6,414. The remaining 56,054
+on M2, M4 and M6 is the straight crossing over ``u_slice2`` that the iterations move::
+
+    M3             2843614        907930           31.93%             1 /  9 / 4774
+    M4             2645999        280445           10.60%             5 /  1 / 34349
+    Total         13512403       2261998           16.74%            15 / 22 / 62945

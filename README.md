@@ -14,10 +14,10 @@ egress banks and one 256x64 free-buffer cache at the top.
 ![Placed top level, slices stacked north to south](runs/gro_top.place.png)
 
 **The design is not signed off.** The slice has been taken through scan, clock tree, routing, an
-ECO, fill and its stream, and `signoff run` has run on it in full. The top is placed within 2% of
-the period with ideal clocks (top placement 14), but its clock tree still spreads the gated flops
-over about 580 ps and its global route has not converged, so it has no route or stream. See the table below and
-[runs](runs/runs.rst).
+ECO, fill and its stream, and `signoff run` has run on it in full. The top meets the period at
+placement with ideal clocks (top placement 15) and routes globally to 412 overflow without a tree
+(top global route 3), but its clock tree still spreads the gated flops over about 630 ps, so it has
+no detailed route or stream. See the table below and [runs](runs/runs.rst).
 
 ![Routed slice](runs/gro_slice.route.png)
 
@@ -80,16 +80,16 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | -6.4 ps WNS on 25 endpoints, **missed** (from `rst_n`) | slice sign-off, after the ECO |
 | hold at FF, slice | >= 0 | +3.5 ps | slice sign-off |
-| core clock at SS, top | 888 ps, WNS >= 0 | -15.4 ps placed with ideal clocks (-45.4 ps with 30 ps for skew); -444.9 ps after the tree of the previous RTL | top placement 14, top tree 6 |
+| core clock at SS, top | 888 ps, WNS >= 0 | +16.5 ps placed with ideal clocks (-13.5 ps with 30 ps for skew); -370.4 ps after the tree of placement 14 | top placement 15, top tree 7 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| SLVT share of cells | <= 28% | slice 3.4% after global route, top 4.9% placed | slice global route 3, top placement 14 |
+| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 7.5% after the tree | slice global route 3, top placement 15, top tree 7 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
-| channels between slices | <= 12 um | 10.80 um | top placement 14 (floorplan log) |
+| channels between slices | <= 12 um | 10.80 um | top placement 15 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice route 1, `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.47% against its 0.5% share (pass); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate) | slice sign-off; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 51,652 synthesized, **over** | top placement 14 |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 51,652 synthesized, **over** | top placement 15 |
 | mutants caught | 85% all, 70% control | pass at both levels | `make test` (`mutants`) |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, clocks and electrical fail (listed in `signoff/pending`) | slice sign-off (`runs/signoff.csv`) |
@@ -98,13 +98,13 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 ## Open items
 
 - The top's clock tree: the tree builder balances the clock gates' subtrees against the free
-  registers coarsely, so register arrivals spread from 312 to 894 ps, the clock gates' enables
-  fail setup by about 300 ps, and hold repair takes about 10,000 buffers (top tree 6). The slices
+  registers coarsely, so register arrivals spread from 323 to 954 ps, the clock gates' enables
+  fail setup by about 300 ps, and hold repair takes about 10,000 buffers (top tree 7). The slices
   and SRAMs are fed by the flow itself and balanced to the flops' mean (*Top placements 12 and 13,
-  trees 3 to 6 and the first global routes*).
-- The top's global route has not converged: about 5 minutes an overflow iteration from 219,038
-  overflow (top global route 2). The top has no route, stream or sign-off run, and the IR feed
-  points at the bumps are not yet in the top's sign-off configuration.
+  trees 3 to 6 and the first global routes*, *Top placements 14 to 16*).
+- The top has no detailed route, stream or sign-off run. Its floorplan routes globally to 412
+  overflow without a tree (top global route 3), and the IR feed points at the bumps are not yet in
+  the top's sign-off configuration.
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - The slice's sign-off misses are listed in `signoff/pending` with their figures: setup -6.4 ps
   from the `rst_n` port through the reset's fanout, two clock pins at 61.8 ps slew at TT against
