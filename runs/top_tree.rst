@@ -225,3 +225,17 @@ on M2, M4 and M6 is the straight crossing over ``u_slice2`` that the iterations 
     M3             2843614        907930           31.93%             1 /  9 / 4774
     M4             2645999        280445           10.60%             5 /  1 / 34349
     Total         13512403       2261998           16.74%            15 / 22 / 62945
+
+On placement 16 the tree builder spreads the flops much less than on placement 14. Tree-only runs
+(the flow's tree and feeds, no repair) gave these late arrivals at SS:
+
+================================================ ============ ============ ============
+tree-only run                                    free flops   gated flops  delay buffers
+================================================ ============ ============ ============
+placement 14, the flow's settings                796 to 949   590 to 930   97
+placement 16, the flow's settings                599 to 714   597 to 721   67
+placement 16, sinks in clusters of 30 in 100 um  585 to 685   607 to 745   68
+placement 16, clock gates in tens within 100 um  540 to 650   547 to 656   34
+================================================ ============ ============ ============
+
+The last setting is now the top's (``cts_extra`` in ``flow/gro_top/clock.tcl``).

@@ -3,6 +3,10 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_cluster_size 20
 set cts_cluster_diameter 60
+# The clock gates form the top's macro tree. Clusters of ten within 100 um, in place of four within
+# 350 um, took the flops' arrivals from 597-721 to 540-656 ps and halved the delay buffers in a
+# tree-only run on top placement 16.
+set cts_extra {-macro_clustering_size 10 -macro_clustering_max_diameter 100}
 
 # repair after the tree, in ps
 set setup_margin 5

@@ -17,12 +17,16 @@ set_routing_layers -signal $min_layer-$max_layer
 # and above, so it is estimated there.
 set_wire_rc -clock -layer M5
 
+if {![info exists cts_extra]} {
+  set cts_extra {}
+}
+
 # a level may hold pins off the tree and hang them on it afterwards
 if {[info procs clock_pre_cts] ne ""} {
   clock_pre_cts
 }
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -dont_use_dummy_load \
-  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+  -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_extra
 repair_clock_nets
 if {[info procs clock_post_cts] ne ""} {
   clock_post_cts
