@@ -416,6 +416,15 @@ without macros, fill or taps.
      - 62,945 before iterations
      - not run
      - 10,128
+   * - top tree 8
+     - gro_top
+     - clock tree (of placement 16)
+     - -76.7
+     - -14,955
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,342
 
 The deciding runs have their own records:
 
@@ -429,7 +438,7 @@ The deciding runs have their own records:
 - slice placement 8, tree 3 and global route 3: *Slice scan order by clock branch*
 - slice route 1, the ECO, the stream and sign-off: *Slice detailed route and first stream*
 - top placements 10 and 11 and top trees 1 and 2: *Top placements 10 and 11 and the top's first clock trees*
-- top placements 12 to 16, top trees 3 to 7 and top global routes 1 to 3: *Top placements 12 and
+- top placements 12 to 16, top trees 3 to 8 and top global routes 1 to 3: *Top placements 12 and
   13, trees 3 to 6 and the first global routes* and *Top placements 14 to 16*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the

@@ -239,3 +239,18 @@ placement 16, clock gates in tens within 100 um  540 to 650   547 to 656   34
 ================================================ ============ ============ ============
 
 The last setting is now the top's (``cts_extra`` in ``flow/gro_top/clock.tcl``).
+
+Tree 8 is the flow's tree on placement 16 with that setting. The slices' flops meet the top's mean
+of 585 ps after five delay buffers (-7.3 ps), the SRAMs are clocked at 559 to 648 ps, and the
+registers' arrivals spread from 276 to 666 ps. Hold repair took 4,119 buffers, and setup at SS is
+-76.7 ps after repair, worst from ``u_slice0`` to a command queue's ``data_reads`` and to a
+register window's clock gate::
+
+    cts: setup_wns_ss_ps -76.7
+    cts: setup_tns_ss_ps -14954.9
+    cts: setup_wns_ff_ps 161.4
+    cts: hold_wns_ss_ps 10.8
+    cts: hold_wns_ff_ps 10.0
+    cts: cells 64732
+
+Its global and detailed routes have not been run.

@@ -16,8 +16,8 @@ egress banks and one 256x64 free-buffer cache at the top.
 **The design is not signed off.** The slice has been taken through scan, clock tree, routing, an
 ECO, fill and its stream, and `signoff run` has run on it in full. The top meets the period at
 placement with ideal clocks (top placement 15) and routes globally to 412 overflow without a tree
-(top global route 3), but its clock tree still spreads the gated flops over about 630 ps, so it has
-no detailed route or stream. See the table below and [runs](runs/runs.rst).
+(top global route 3). Its latest clock tree misses setup by 77 ps at SS (top tree 8), and the top
+has no detailed route or stream yet. See the table below and [runs](runs/runs.rst).
 
 ![Routed slice](runs/gro_slice.route.png)
 
@@ -80,10 +80,10 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | -6.4 ps WNS on 25 endpoints, **missed** (from `rst_n`) | slice sign-off, after the ECO |
 | hold at FF, slice | >= 0 | +3.5 ps | slice sign-off |
-| core clock at SS, top | 888 ps, WNS >= 0 | +16.5 ps placed with ideal clocks (-13.5 ps with 30 ps for skew); -370.4 ps after the tree of placement 14 | top placement 15, top tree 7 |
+| core clock at SS, top | 888 ps, WNS >= 0 | +16.5 ps placed with ideal clocks (-13.5 ps with 30 ps for skew); -76.7 ps after the tree, **missed** | top placements 15 and 16, top tree 8 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 7.5% after the tree | slice global route 3, top placement 15, top tree 7 |
+| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 6.3% after the tree | slice global route 3, top placement 16, top tree 8 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 10.80 um | top placement 15 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice route 1, `flow/*/setup.tcl` |
@@ -97,11 +97,10 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 
 ## Open items
 
-- The top's clock tree: the tree builder balances the clock gates' subtrees against the free
-  registers coarsely, so register arrivals spread from 323 to 954 ps, the clock gates' enables
-  fail setup by about 300 ps, and hold repair takes about 10,000 buffers (top tree 7). The slices
-  and SRAMs are fed by the flow itself and balanced to the flops' mean (*Top placements 12 and 13,
-  trees 3 to 6 and the first global routes*, *Top placements 14 to 16*).
+- The top's tree misses setup by 76.7 ps at SS after repair (top tree 8, TNS -15 ns), worst from
+  `u_slice0` to the writer's command queues. Register arrivals spread from 276 to 666 ps. The
+  slices and SRAMs are fed by the flow itself and balanced to the flops' mean (*Top placements 14
+  to 16*). On the narrower floorplan of placement 14 the spread was 323 to 954 ps (tree 7).
 - The top has no detailed route, stream or sign-off run. Its floorplan routes globally to 412
   overflow without a tree (top global route 3), and the IR feed points at the bumps are not yet in
   the top's sign-off configuration.
