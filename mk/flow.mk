@@ -17,7 +17,7 @@ ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 .PHONY: kit synth-slice floorplan-slice pdn-slice place-slice abstract-slice \
 	synth-top floorplan-top pdn-top place-top ir-top floorplan-check floorplan-check-slice ci-flow \
 	check-place-slice check-cases early-slice early-top pictures \
-	cts-slice grt-slice route-slice gds-slice cts-top grt-top route-top gds-top
+	cts-slice grt-slice route-slice gds-slice cts-top grt-top route-top gds-top power-sources
 
 # unpacked liberty, read by yosys, abc and openroad
 kit: $(PD)/kit/.unpacked
@@ -148,6 +148,11 @@ $(PD)/gro_top/reports/ir_VDD.csv: $(PD)/gro_top/4_place.odb $(PD)/gro_slice/repo
 	$(call STAGE,gro_top,ir)
 
 ir-top: $(PD)/gro_top/reports/ir_VDD.csv
+
+# the bump feed points in the top's sign-off configuration, from its grid; run after a floorplan
+# change and commit the configuration with the result
+power-sources: $(PD)/gro_top/3_pdn.odb
+	DB=$< TOML=signoff/gro_top.toml $(OPENROAD) scripts/power_sources.tcl
 
 # floorplan and scan targets of the placed levels, and the check's own bad inputs
 $(PD)/%/floorplan.json: $(PD)/%/4_place.odb flow/lib/dump_floorplan.tcl

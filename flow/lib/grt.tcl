@@ -16,10 +16,12 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
+# a level may add router options of its own
+if {![info exists grt_options]} { set grt_options {} }
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -verbose {*}$grt_options
 
 # repair against the routed estimate, then route what moved
 estimate_parasitics -global_routing
@@ -33,7 +35,7 @@ detailed_placement
 
 # The incremental route after repair ends congested on the slice (GRT-0116), so every net is
 # routed again with the same overflow iterations as the first pass.
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
 global_connect
 check_placement -verbose
 write_db $out/6_1_grt.odb
