@@ -426,6 +426,10 @@ without macros, fill or taps.
      - not run
      - 10,342
 
+The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
+built. A later RTL change names its reason in its commit message and in the record of the run
+that called for it.
+
 The deciding runs have their own records:
 
 - slice synthesis and the flush depth: *Slice synthesis and the flush depth*

@@ -95,6 +95,12 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 | sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; slack, clocks and electrical fail (listed in `signoff/pending`) | slice sign-off (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | not run: the top has no route | |
 
+## RTL freeze
+
+The RTL is frozen at commit a1d3a20, the netlist of top placement 16 and of the top's first route.
+Every later change under `rtl/` names its reason in the commit message: a failing path in a
+layout report, a review row or a failing test.
+
 ## Open items
 
 - The top's tree misses setup by 76.7 ps at SS after repair (top tree 8, TNS -15 ns), worst from
@@ -121,7 +127,7 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
   mutant check passes at both levels, but the bench does not tell those two pickers apart.
 - The slice still takes about 4,000 hold buffers on data inputs, from about 80 ps of spread
   between gated clock branches.
-- Flat timing across the levels, the IR sums for each slice placement on a final top, and the
-  RTL freeze wait for the top's layout. Of the own checks, the scan shift simulation passes on
+- Flat timing across the levels and the IR sums for each slice placement on a final top wait
+  for the top's layout. Of the own checks, the scan shift simulation passes on
   the final slice (four chains, 11,551 bits shifted out as expected) and the four-state check on
   the RTL; the others need the top's final database.
