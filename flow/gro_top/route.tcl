@@ -6,3 +6,6 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 # The top's crossings over the slices leave a few hundred units of global overflow after the
 # iterations (top global route 3); the detailed router resolves them or reports them as DRC.
 set grt_options {-allow_congestion}
+
+# the slices' M4 pins sit on the slice's own tracks, half a pitch off the die's
+set block_tracks {M4 0.009 0.036 0.012 0.048}
