@@ -24,6 +24,12 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -verbose {*}$grt_options
 
 # repair against the routed estimate, then route what moved
+if {![info exists grt_incremental]} {
+  set grt_incremental 0
+}
+if {$grt_incremental} {
+  global_route -start_incremental
+}
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
@@ -33,9 +39,14 @@ for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
 }
 detailed_placement
 
-# The incremental route after repair ends congested on the slice (GRT-0116), so every net is
-# routed again with the same overflow iterations as the first pass.
-global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
+# The incremental route after repair ends congested on the slice (GRT-0116), so there every net
+# is routed again with the same overflow iterations as the first pass. A level that allows
+# congestion keeps its first routes and reroutes only the nets that repair changed.
+if {$grt_incremental} {
+  global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
+} else {
+  global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
+}
 global_connect
 check_placement -verbose
 write_db $out/6_1_grt.odb
