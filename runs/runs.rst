@@ -425,6 +425,24 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,342
+   * - top global route 4
+     - gro_top
+     - global route of tree 8, repair, second full route
+     - -470.4
+     - -290,051
+     - -82.2 (FF)
+     - 0
+     - not run
+     - 10,823
+   * - top route 1
+     - gro_top
+     - detailed route of global route 4, stopped at 70% of its first iteration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,712 router markers at 70%
+     - n/a
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -444,6 +462,7 @@ The deciding runs have their own records:
 - top placements 10 and 11 and top trees 1 and 2: *Top placements 10 and 11 and the top's first clock trees*
 - top placements 12 to 16, top trees 3 to 8 and top global routes 1 to 3: *Top placements 12 and
   13, trees 3 to 6 and the first global routes* and *Top placements 14 to 16*
+- top global route 4 and top route 1: *Top global route 4 and the first top route*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 16, and ``gro_slice.route.png`` from the

@@ -80,7 +80,7 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | -6.4 ps WNS on 25 endpoints, **missed** (from `rst_n`) | slice sign-off, after the ECO |
 | hold at FF, slice | >= 0 | +3.5 ps | slice sign-off |
-| core clock at SS, top | 888 ps, WNS >= 0 | +16.5 ps placed with ideal clocks (-13.5 ps with 30 ps for skew); -76.7 ps after the tree, **missed** | top placements 15 and 16, top tree 8 |
+| core clock at SS, top | 888 ps, WNS >= 0 | +16.5 ps placed with ideal clocks (-13.5 ps with 30 ps for skew); -76.7 ps after the tree; -470.4 ps at global route, **missed** | top placements 15 and 16, top tree 8, top global route 4 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 6.3% after the tree | slice global route 3, top placement 16, top tree 8 |
@@ -104,12 +104,15 @@ layout report, a review row or a failing test.
 ## Open items
 
 - The top's tree misses setup by 76.7 ps at SS after repair (top tree 8, TNS -15 ns), worst from
-  `u_slice0` to the writer's command queues. Register arrivals spread from 276 to 666 ps. The
-  slices and SRAMs are fed by the flow itself and balanced to the flops' mean (*Top placements 14
-  to 16*). On the narrower floorplan of placement 14 the spread was 323 to 954 ps (tree 7).
-- The top has no detailed route, stream or sign-off run. Its floorplan routes globally to 412
-  overflow without a tree (top global route 3), and the IR feed points at the bumps are not yet in
-  the top's sign-off configuration.
+  `u_slice0` to the writer's command queues. Its global route (top global route 4) has no
+  overflow, but the routed clock wires across the slices are far slower than their estimate, and
+  after a second full route setup stands at -470.4 ps and hold at FF at -82.2 ps (*Top global
+  route 4 and the first top route*). The flow now builds a tree for each column and reroutes only
+  the changed nets after repair. That pass has not been routed yet.
+- The top has no detailed route, stream or sign-off run. Its first detailed route was stopped in
+  its first iteration. The slices' M4 pins lie half a track off the die's grid, which the route
+  stage mends by laying the M4 tracks on the slices' grid. The bump feed points are in the top's
+  sign-off configuration (`make power-sources`).
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - The slice's sign-off misses are listed in `signoff/pending` with their figures: setup -6.4 ps
   from the `rst_n` port through the reset's fanout, two clock pins at 61.8 ps slew at TT against
