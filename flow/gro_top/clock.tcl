@@ -27,7 +27,6 @@ set hold_options {-allow_setup_violations}
 # whichever side arrives early, until the slices' flops (pin arrival plus the mean of the view's
 # clock tree paths) meet the mean arrival at the top's flops.
 set slice_feed_buffer BUFx12_ASAP7_75t_L
-set column_buffer BUFx16f_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 # the SRAM buffer and its wire, and the cost of distance against arrival, in ps
@@ -96,62 +95,6 @@ proc clock_pre_cts {} {
   puts "clock: [llength $::held_clock_pins] slice and SRAM clock pins held off the tree"
   if {[llength $::held_clock_pins] != 9} {
     error "clock: expected 9 slice and SRAM clock pins on clk"
-  }
-
-  # Each column's registers and clock gates hang from a buffer of their own at the column's
-  # centroid, so that no branch of the tree crosses the slices. With one tree the root stood
-  # east of the slices and single wires fed the west column's leaves across them, 93 ps
-  # estimated and up to 502 ps once routed (top global route 4).
-  set clk [$block findNet clk]
-  set west_edge {}
-  set east_edge {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "gro_slice"} {
-      continue
-    }
-    set box [$inst getBBox]
-    if {$west_edge eq {} || [$box xMin] < $west_edge} {
-      set west_edge [$box xMin]
-    }
-    if {$east_edge eq {} || [$box xMax] > $east_edge} {
-      set east_edge [$box xMax]
-    }
-  }
-  set middle [expr {($west_edge + $east_edge) / 2}]
-  set west {}
-  set east {}
-  foreach iterm [$clk getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[lindex [clock_pin_center $iterm] 0] < $middle} {
-      lappend west $iterm
-    } else {
-      lappend east $iterm
-    }
-  }
-  foreach side {west east} {
-    set pins [set $side]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $pins {
-      lassign [clock_pin_center $iterm] x y
-      incr sum_x $x
-      incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $pins]}]
-    set y [expr {$sum_y / [llength $pins]}]
-    set buffer [clock_make_buffer clkbuf_column_$side $::column_buffer $x $y]
-    set net [clock_make_net clk_column_$side]
-    foreach iterm $pins {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    lassign [clock_buffer_pins $buffer] in out
-    $in connect $clk
-    $out connect $net
-    puts [format "clock: %s column, %d sinks from a buffer at (%.1f, %.1f) um" $side [llength $pins] \
-      [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
   }
 }
 
