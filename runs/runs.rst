@@ -443,6 +443,24 @@ without macros, fill or taps.
      - n/a
      - 29,712 router markers at 70%
      - n/a
+   * - top tree 9
+     - gro_top
+     - clock tree of placement 16, a tree per column
+     - -285.3
+     - -72,203
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,902
+   * - top global route 5
+     - gro_top
+     - global route of tree 9, stopped in its repair
+     - -390.2 (before repair)
+     - -305,051
+     - n/a
+     - 0
+     - not run
+     - n/a
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -462,7 +480,8 @@ The deciding runs have their own records:
 - top placements 10 and 11 and top trees 1 and 2: *Top placements 10 and 11 and the top's first clock trees*
 - top placements 12 to 16, top trees 3 to 8 and top global routes 1 to 3: *Top placements 12 and
   13, trees 3 to 6 and the first global routes* and *Top placements 14 to 16*
-- top global route 4 and top route 1: *Top global route 4 and the first top route*
+- top global route 4, top route 1, top tree 9 and top global route 5: *Top global route 4 and the
+  first top route*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 16, and ``gro_slice.route.png`` from the

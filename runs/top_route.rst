@@ -50,7 +50,7 @@ a tree per column                            633 to 835         643 to 853
 ============================================ ================== ==================
 
 A tree per column stays within 20 ps of its estimate once routed, but spreads further at the
-estimate. Neither is in the flow yet.
+estimate. It was then tried in the flow as tree 9.
 
 Pin access
 ----------
@@ -71,6 +71,32 @@ first iteration of slice route 1 at the same thread count. It was stopped there,
 routes misses setup by 470 ps and the route would not have ended within the working session. The
 top has no routed database yet.
 
-The top's next pass takes the tree per column into the flow (``flow/gro_top/clock.tcl``) and
-reroutes only the nets that repair changed after the first global route (``grt_incremental`` in
-``flow/gro_top/route.tcl``).
+Top tree 9 and global route 5
+-----------------------------
+
+Tree 9 put the tree per column into the flow (each column's registers and clock gates on a
+BUFx16f at the column's centroid before the tree is built) on placement 16, and global route 5
+took it with the incremental route after repair. The tree builder balanced the two columns with
+83 delay buffers, and the SRAM feed then found its target arrival only on buffers 105 to 285 um
+from three of the banks, which were clocked up to 116 ps after the flops' mean::
+
+    clock: u_writer.u_egress0.u_macro from clknet_1_1_0_clk_column_east_regs at 587.5 ps, 285.0 um away
+    clock: u_writer.u_egress0.u_macro/clk at 806.8 ps
+
+============================================ ============ ============
+figure                                       tree 8       tree 9
+============================================ ============ ============
+hold buffers at the tree                     4,119        11,566
+setup WNS at SS after the tree's repair (ps) -76.7        -285.3
+setup TNS at SS after the tree's repair (ns) -15.0        -72.2
+setup WNS at SS at global route (ps)         -340.9       -390.2
+endpoints failing at global route            1,092        2,842
+============================================ ============ ============
+
+The global-route figures are before that stage's repair. Tree 9 is worse at every step, and the
+flow is back to one tree over both columns. The incremental route after repair stays. Global route
+5 ran out of the working session during its repair and was stopped, so it has no database.
+
+The clock wires across the slices still need an estimate close to their route before any hold
+repair is made against them. Routing the tree first and repairing against its routes has not been
+tried.

@@ -107,8 +107,9 @@ layout report, a review row or a failing test.
   `u_slice0` to the writer's command queues. Its global route (top global route 4) has no
   overflow, but the routed clock wires across the slices are far slower than their estimate, and
   after a second full route setup stands at -470.4 ps and hold at FF at -82.2 ps (*Top global
-  route 4 and the first top route*). The flow now builds a tree for each column and reroutes only
-  the changed nets after repair. That pass has not been routed yet.
+  route 4 and the first top route*). A tree for each column (top tree 9) was worse at the tree and
+  at global route, and the flow keeps one tree. After repair the flow now reroutes only the
+  changed nets.
 - The top has no detailed route, stream or sign-off run. Its first detailed route was stopped in
   its first iteration. The slices' M4 pins lie half a track off the die's grid, which the route
   stage mends by laying the M4 tracks on the slices' grid. The bump feed points are in the top's
