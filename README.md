@@ -65,6 +65,7 @@ Other targets:
 | `make gds-slice`, `make gds-top` | the ECO on the routed database, fill, the final database and the streamed layout |
 | `make abstract-slice` | the slice's LEF, a timing view for each corner and its logic power, from the stage in `SLICE_VIEW_STAGE` |
 | `make ir-top` | static IR drop of the top grid from the bumps |
+| `make power-sources` | writes the bump feed points of the top's grid into its sign-off configuration |
 | `make signoff` | builds both levels to their streams, runs `signoff run` at each level and then the project's own checks |
 | `make signoff-own` | the project's own checks: `scan-shift`, `fourstate`, `flat-timing`, `targets` and `slice-ir` |
 | `make own-cases` | feeds each of the project's own checks a bad input, which must fail |
