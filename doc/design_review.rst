@@ -7,7 +7,7 @@ review covered the changes made since, and its cases are rows SR1 to SR4. Row DR
 simulation after the RTL was written. Every fix below is part of the specification.
 
 The status column gives the result of each covering run as it now stands. Testbench runs are those
-of ``make bench``, in which all twelve runs pass with ``FLUSH_DEPTH`` 4. ``make model`` passes both
+of ``make bench``, in which all thirteen runs pass with ``FLUSH_DEPTH`` 4. ``make model`` passes both
 models (``gro_cmd.m`` with 4,188,204 states in 137 s, ``gro_pipe.m`` with 2,835,257 states in 106
 s).
 

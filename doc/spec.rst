@@ -1158,12 +1158,24 @@ prints ``BENCH PASS`` last when it passes.
    * - ``random``, seeds 1 and 2
      - mixed random traffic scored against the reference model, with the free ring of seed 2 at
        an address with bit 39 set
+   * - ``egress``
+     - all four rings filled while ``wready`` is held low and then slow, and a second
+       ``gro_writer_egress`` alone taking beats from up to four slices at once, where the egress
+       pick monitor must decide ties at every skid level and every bank write must land at its
+       ring position (``make bench`` only)
 
 Every run also checks that ``m_axi_bready`` rises at the second ``clk`` edge after ``rst_n`` is
-released.
+released, and that ``BUF_BASE``, ``FREE_BASE``, ``FREE_SIZE``, ``CQ_BASE`` and ``CQ_SIZE`` are
+written only while ``CTRL.run`` is 0 and ``STATUS.idle`` is 1. In ``make bench`` a monitor bound to
+the ports of ``gro_writer_egress`` also checks each bank's pick: a bank with a beat waiting writes
+one every cycle unless the test port owns it, the fullest skid buffer wins, and a tie goes to the
+first tied slice after the bank's last winner. In the top's runs the writer's input carries one
+slice's beat a cycle, so the ties are met only in ``egress``. ``make bench-cases`` feeds these
+checks bad inputs that must fail: ``BUF_BASE_LO`` written during traffic, and two mutants of the
+picker that take the present round-robin pointer instead of the next one.
 
-All twelve runs pass in ``make bench`` with ``FLUSH_DEPTH`` 4, and the bench check of ``signoff``
-passes at ``gro_top``. The measured figures are given in sections Throughput and Latency.
+All thirteen runs pass in ``make bench`` with ``FLUSH_DEPTH`` 4. The bench check of ``signoff``
+runs the first twelve, without the monitors bound inside the design, and passes at ``gro_top``. The measured figures are given in sections Throughput and Latency.
 
 Sign-off is the ``signoff`` command at each level, with the limits of ``signoff/gro_slice.limits.toml``
 and ``signoff/gro_top.limits.toml``. The project's own checks add a scan shift simulation through

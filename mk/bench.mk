@@ -2,10 +2,13 @@ BENCH_DIR := $(BUILD)/bench
 BENCH_RTL := rtl/gro_pkg.sv $(filter-out rtl/gro_pkg.sv,$(sort $(wildcard rtl/*.sv))) $(sort $(wildcard rtl/models/*.sv))
 BENCH_TB := tb/gro_tb.sv $(filter-out tb/gro_tb.sv,$(sort $(wildcard tb/gro_tb_*.sv)))
 BENCH_PERIOD := 0.888
+# sign-off's bench (designs/*.json) takes the first twelve; test=egress needs the monitors that
+# tb/gro_tb_inside.sv binds inside the design, which sign-off's bench leaves out
 BENCH_RUNS := test=workload test=latency test=merge test=evict test=malformed test=buffers \
-	test=axi test=bist test=apb_reset test=core_reset test=random,seed=1 test=random,seed=2
+	test=axi test=bist test=apb_reset test=core_reset test=random,seed=1 test=random,seed=2 \
+	test=egress
 
-.PHONY: cases bench bench-build
+.PHONY: cases bench bench-build bench-cases
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
@@ -42,3 +45,8 @@ bench: $(BENCH_DIR)/obj/Vgro_tb
 	done; \
 	printf 'total %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
 	[ $$failed -eq 0 ]
+
+# bad inputs for the bench's own checks, each of which must fail its run: BUF_BASE written during
+# traffic, and two mutants of the egress bank picker (built under $(BUILD), about 6 minutes each)
+bench-cases:
+	bash tests/cases/bench/run.sh $(BUILD)

@@ -978,6 +978,23 @@ def case_core_reset():
     return c
 
 
+def case_egress():
+    c = Case("egress", exact=False, seed=21)
+    c.params[P_AGE_TICK] = 256
+    c.params[P_AGE_LIMIT] = 2
+    # segments of 1 to 1,448 bytes to the four slices in turn, half of them with PSH, so that every
+    # ring fills while the bench holds W and then slows it; the slices still send one at a time
+    c.phase = 1
+    flows = [c.flow(slice_=s % 4) for s in range(32)]
+    for i in range(160):
+        f = flows[i % len(flows)]
+        size = c.rng.choice([1, 16, 100, 300, 536, 1000, 1448])
+        c.send(f.seg(size, flags=ACK | PSH) if c.rng.random() < 0.5 else f.seg(size))
+    c.phase = 2
+    c.barrier()
+    return c
+
+
 CASES = {
     "workload": case_workload,
     "latency": case_latency,
@@ -989,6 +1006,7 @@ CASES = {
     "bist": case_bist,
     "apb_reset": case_apb_reset,
     "core_reset": case_core_reset,
+    "egress": case_egress,
     "random1": lambda: case_random(1),
     "random2": lambda: case_random(2),
 }

@@ -230,6 +230,8 @@ module gro_tb;
   );
 
   gro_tb_apb u_apb (
+    .clk(clk),
+    .rst_n(rst_n),
     .pclk(pclk),
     .presetn(presetn),
     .paddr(apb_paddr),
@@ -479,6 +481,23 @@ module gro_tb;
     end
   end
 
+  // egress bank picks that ended a tie at skid level 0, 1 or 2 after a known last winner, counted by
+  // the monitor that tb/gro_tb_inside.sv binds into the writer (make bench only)
+  longint pick_ordered [3] = '{0, 0, 0};
+  bit egress_unit_done = 0;
+  int egress_unit_beats = 0;
+
+  // +buf_base_in_traffic breaks the interface rule on purpose, for tests/cases/bench/run.sh: once
+  // traffic runs, BUF_BASE_LO is written again with its own value, so that nothing else changes and
+  // only the APB monitor's idle rule can fail the run
+  initial
+    if ($test$plusargs("buf_base_in_traffic")) begin
+      wait (!host_pause && u_mac.beats_accepted >= 64);
+      u_apb.write(R_BUF_BASE_LO, params[P_BUF_BASE_LO]);
+      $display("bad input: BUF_BASE_LO written again in cycle %0d, %0d beats into the run", cycle,
+               u_mac.beats_accepted);
+    end
+
   // helpers
 
   // In exact runs a barrier waits until the MSDUs ahead of it are decided, because a drain that
@@ -608,8 +627,9 @@ module gro_tb;
     poll(R_STATUS, 32'h1, 32'h1, 4000, "STATUS.idle after run is cleared");
     if (s_axis_tready)
       fail("s_axis_tready high while CTRL.run is clear");
-    $display("%s: %0d completions, %0d merged, %0d MSDUs, %0d cycles, %0d APB transfers",
-             test, u_score.entries_seen, u_score.merged_entries, u_score.msdus, cycle, u_apb.transfers);
+    $display("%s: %0d completions, %0d merged, %0d MSDUs, %0d cycles, %0d APB transfers, %0d of them writes of registers written only while idle",
+             test, u_score.entries_seen, u_score.merged_entries, u_score.msdus, cycle, u_apb.transfers,
+             u_apb.idle_writes);
   endtask
 
   // runs
@@ -1335,6 +1355,37 @@ module gro_tb;
     end_checks(2);
   endtask
 
+  // test=egress: the four slices' rings fill while W is held and then slow, while the egress block
+  // alone takes beats from up to four slices at once (tb/gro_tb_inside.sv, compiled by make bench
+  // only). The egress pick monitor must see ties at every skid level decided after a known last
+  // winner, or the round robin went unchecked.
+  task automatic run_egress();
+    setup();
+    u_axi.w_hold = 1;
+    fork
+      send_phase(1);
+      begin
+        repeat (1500)
+          @(posedge clk);
+        u_axi.w_hold = 0;
+        u_axi.w_pct = 40;
+      end
+    join
+    u_axi.w_pct = 100;
+    send_phase(2);
+    wait_phase(2, 60000);
+    end_checks(2);
+    while (!egress_unit_done && cycle < 100000)
+      @(posedge clk);
+    if (!egress_unit_done)
+      fail("the egress block alone did not run; tb/gro_tb_inside.sv binds it, and make bench compiles that file");
+    $display("egress: %0d beats through the egress block alone; ties decided after a known last winner at skid levels 0, 1, 2: %0d %0d %0d",
+             egress_unit_beats, pick_ordered[0], pick_ordered[1], pick_ordered[2]);
+    for (int level = 0; level < 3; level++)
+      if (pick_ordered[level] == 0)
+        fail($sformatf("no tie at skid level %0d was decided after a known last winner", level));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -1380,6 +1431,7 @@ module gro_tb;
       "apb_reset": run_apb_reset();
       "core_reset": run_core_reset();
       "random": run_random();
+      "egress": run_egress();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();

@@ -1,6 +1,8 @@
 `timescale 1ns/1ps
 
 module gro_tb_apb (
+  input  logic        clk,
+  input  logic        rst_n,
   input  logic        pclk,
   input  logic        presetn,
   output logic [11:0] paddr,
@@ -88,6 +90,70 @@ module gro_tb_apb (
     psel = 1'b0;
     penable = 1'b0;
   endtask
+
+  // Interface rule (doc/interface.rst, registers): BUF_BASE, FREE_BASE, FREE_SIZE, CQ_BASE and CQ_SIZE
+  // are written only while idle. STATUS.idle is 1 only while CTRL.run is 0 and the block has been
+  // drained and quiet for 31 cycles. This monitor watches the design's APB port: it follows CTRL.run
+  // from the writes it sees there (cleared by rst_n), and status_idle, which tb/gro_tb_inside.sv ties
+  // to the design's STATUS.idle where the bench binds it (make bench; it stays 1 in sign-off's bench,
+  // which may not reach inside the design). A write of one of these registers fails the run when
+  // CTRL.run was set or STATUS.idle was low at any clk edge from its setup phase to its completion.
+  // A write that ends with pslverr, is abandoned by presetn or enables no byte has no effect.
+  logic status_idle = 1'b1;
+  bit   status_bound = 0;
+  bit   run_set = 0;
+  bit   busy_seen = 0;
+  int   idle_writes = 0;
+
+  function automatic string idle_only(input logic [11:0] addr);
+    if (addr[11:7] == 5'b00001)
+      case (addr[4:2])
+        3'd0: return $sformatf("CQ_BASE_LO %0d", addr[6:5]);
+        3'd1: return $sformatf("CQ_BASE_HI %0d", addr[6:5]);
+        3'd2: return $sformatf("CQ_SIZE %0d", addr[6:5]);
+        default: return "";
+      endcase
+    case (addr[11:2])
+      10'h008: return "BUF_BASE_LO";
+      10'h009: return "BUF_BASE_HI";
+      10'h00C: return "FREE_BASE_LO";
+      10'h00D: return "FREE_BASE_HI";
+      10'h00E: return "FREE_SIZE";
+      default: return "";
+    endcase
+  endfunction
+
+  always @(negedge clk) begin
+    if (!rst_n)
+      run_set = 0;
+    if (!psel)
+      busy_seen = 0;
+    else if (pwrite && pstrb != 4'h0 && idle_only(paddr) != "" && !status_idle)
+      busy_seen = 1;
+  end
+
+  // a transfer completes at the rising pclk edge after the sample that finds pready high
+  always @(negedge pclk) begin
+    #0.6;
+    if (psel && penable && pready && pwrite && !pslverr && presetn) begin
+      if (pstrb != 4'h0 && idle_only(paddr) != "") begin
+        idle_writes++;
+        if (run_set || busy_seen || !status_idle) begin
+          string idle_seen;
+          if (!status_bound)
+            idle_seen = "not watched";
+          else if (busy_seen || !status_idle)
+            idle_seen = "low";
+          else
+            idle_seen = "high";
+          gro_tb.fail($sformatf("%s (0x%03x) written while not idle: CTRL.run %0d, STATUS.idle %s during the write",
+                                idle_only(paddr), paddr, run_set, idle_seen));
+        end
+      end
+      if (paddr[11:2] == 10'h001 && pstrb[0])
+        run_set = pwdata[0];
+    end
+  end
 
   // transfers that must complete without an error
   task automatic write(input logic [11:0] addr, input logic [31:0] data);

@@ -1,0 +1,60 @@
+#!/usr/bin/env bash
+# Bad inputs for the bench's own checks (make bench-cases): each run must fail with its message.
+# The argument is the build folder (make's BUILD); the mutants are built under it, never in rtl/.
+set -u
+cd "$(dirname "$0")/../../.."
+build=${1:-build}
+work=$build/bench/cases
+mkdir -p $work
+failed=0
+
+expect_failure() {
+  local name=$1 binary=$2 message=$3
+  shift 3
+  $binary "$@" +period_ns=0.888 > $work/$name.log 2>&1
+  local code=$?
+  if grep -q 'BENCH FAIL\|%Error' $work/$name.log && grep -q "$message" $work/$name.log; then
+    echo "$name: fails as expected ($(grep -m 1 "$message" $work/$name.log | sed 's/^ *//'))"
+  else
+    echo "$name: MISSED (exit $code, no '$message' in $work/$name.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+if ! make --no-print-directory bench-build BUILD=$build > $work/build.log 2>&1; then
+  echo "bench cases: FAIL, the bench does not build (see $work/build.log)"
+  exit 1
+fi
+
+# BUF_BASE_LO written again, with its own value, while traffic runs
+expect_failure buf_base_in_traffic $build/bench/obj/Vgro_tb "written while not idle" \
+  +test=random +seed=1 +buf_base_in_traffic
+
+# Mutants of the egress bank picker, run with the RTL's own assertions off (as sign-off's mutants
+# are), so that the bench's egress pick monitor must catch them
+mutant() {
+  local name=$1 edit=$2
+  local copy=$work/$name/gro_writer_egress.sv
+  mkdir -p $work/$name
+  sed "$edit" rtl/gro_writer_egress.sv > $copy
+  if cmp -s rtl/gro_writer_egress.sv $copy; then
+    echo "$name: MISSED (the edit did not apply)"
+    failed=$((failed + 1))
+    return
+  fi
+  local sources="rtl/gro_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/gro_pkg.sv$\|^rtl/gro_writer_egress.sv$' | sort | tr '\n' ' ')$copy $(ls rtl/models/*.sv | sort | tr '\n' ' ')"
+  if ! make --no-print-directory bench-build BUILD=$work/$name BENCH_RTL="$sources" > $work/$name/build.log 2>&1; then
+    echo "$name: MISSED (no build, see $work/$name/build.log)"
+    failed=$((failed + 1))
+    return
+  fi
+  expect_failure $name $work/$name/bench/obj/Vgro_tb "egress pick:" +test=egress +verilator+noassert
+}
+
+# the pick among full skid buffers takes the present round-robin pointer instead of the next one
+mutant full_pick_present_pointer \
+  's/u_pick_full (.want(want_full), .first(write_rr_next)/u_pick_full (.want(want_full), .first(write_rr)/'
+# every level's pick takes the present pointer
+mutant pick_present_pointer 's/\.first(write_rr_next)/.first(write_rr)/'
+
+[ $failed -eq 0 ]

@@ -57,7 +57,8 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its thirteen runs (sign-off's bench takes the first twelve; `test=egress` needs the monitors that `tb/gro_tb_inside.sv` binds inside the design) |
+| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic and two mutants of the egress bank picker, built under `BUILD` (about 20 minutes) |
 | `make cases` | regenerates the directed cases in `tests/cases` from the reference model |
 | `make model` | runs both Murphi models with rumur (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid and placement of a level |
@@ -126,10 +127,25 @@ layout report, a review row or a failing test.
   release edge that the interface specification gives.
 - Review row DR7b (a stall with the age timer off and few buffer ids) is open.
 - The writer's command queues copy `BUF_BASE` a cycle late and rely on the interface's rule that
-  it is written only while idle. No bench run or assertion checks that rule.
+  it, `FREE_BASE`, `FREE_SIZE`, `CQ_BASE` and `CQ_SIZE` are written only while idle. The bench's
+  APB monitor (`tb/gro_tb_apb.sv`) fails a run that writes one of them while `CTRL.run` is set or
+  `STATUS.idle` is low; every run writes them only while idle, and `make bench-cases` writes
+  `BUF_BASE_LO` during traffic and sees the run fail. Sign-off's bench, which may not reach inside
+  the design, checks the `CTRL.run` half alone.
 - A hand-made mutant of the egress bank picker (the pick among the fullest skid buffers taking the
-  present round-robin pointer instead of the next one) passed all twelve bench runs. Sign-off's own
-  mutant check passes at both levels, but the bench does not tell those two pickers apart.
+  present round-robin pointer instead of the next one) passed all twelve runs because no run ever
+  gives the picker a tie: in the top the slices take the broadcast ingress beats in step, so the
+  writer's input carries one slice's beat a cycle (none of the 57,624 bank writes in the thirteen
+  runs met a second waiting slice). A monitor at `gro_writer_egress`'s ports now checks the rule
+  in every `make bench` run (a bank with a waiting beat writes one each cycle, the fullest skid
+  buffer wins, ties go to the first slice after the bank's last winner), and run `egress` also
+  drives a second `gro_writer_egress` alone with beats from up to four slices, where about 1,000
+  ties are decided; it fails on that mutant and on the one that takes the present pointer at every
+  level (`make bench-cases`). Its driver must hold back a beat that would overflow a full skid
+  buffer, since four slices sending at once can overflow it. Still open: the host writer's section
+  of `doc/spec.rst` does not state the rule, which the bench takes from the RTL's comment; that
+  the top never gives the picker a tie, or more than the skid buffers hold, is measured, not
+  shown; and sign-off's mutant check, whose bench leaves the monitor out, cannot see it.
 - The slice still takes about 4,000 hold buffers on data inputs, from about 80 ps of spread
   between gated clock branches.
 - Flat timing across the levels and the IR sums for each slice placement on a final top wait
