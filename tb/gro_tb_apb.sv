@@ -91,14 +91,9 @@ module gro_tb_apb (
     penable = 1'b0;
   endtask
 
-  // Interface rule (doc/interface.rst, registers): BUF_BASE, FREE_BASE, FREE_SIZE, CQ_BASE and CQ_SIZE
-  // are written only while idle. STATUS.idle is 1 only while CTRL.run is 0 and the block has been
-  // drained and quiet for 31 cycles. This monitor watches the design's APB port: it follows CTRL.run
-  // from the writes it sees there (cleared by rst_n), and status_idle, which tb/gro_tb_inside.sv ties
-  // to the design's STATUS.idle where the bench binds it (make bench; it stays 1 in sign-off's bench,
-  // which may not reach inside the design). A write of one of these registers fails the run when
-  // CTRL.run was set or STATUS.idle was low at any clk edge from its setup phase to its completion.
-  // A write that ends with pslverr, is abandoned by presetn or enables no byte has no effect.
+  // BUF_BASE, FREE_BASE, FREE_SIZE, CQ_BASE and CQ_SIZE may be written only while idle. CTRL.run is
+  // followed from the port, and status_idle is bound to STATUS.idle by make bench only, so it
+  // stays 1 in sign-off's bench. A write that ends in pslverr has no effect and is not judged.
   logic status_idle = 1'b1;
   bit   status_bound = 0;
   bit   run_set = 0;

@@ -1,18 +1,9 @@
 `timescale 1ns/1ps
 
-// Monitors bound inside the design. make bench compiles every tb/gro_tb_*.sv, so it runs them;
-// sign-off's bench (the files that designs/*.json lists) leaves this file out, because that bench
-// may not reach inside dut and its gate-level runs have no such hierarchy.
+// sign-off's bench leaves this file out, since it may not reach inside the design
 
-// The egress pick at the ports of gro_writer_egress. Beat n of slice q's ring goes to bank n mod 4
-// (doc/spec.rst, host writer), so a slice's next beat wants bank commit_count[q] mod 4. The beats
-// that wait for it are the one taken into the input register in this cycle (out_valid of the cycle
-// before) and those in the slice's skid buffer, taken earlier and not yet written. A write shows as
-// commit_count[q] stepping by one in the next cycle. The rule, as gro_writer_egress states it: each
-// bank with a waiting beat writes one every cycle unless the test port owns the banks, the fullest
-// skid buffer wins its bank, and ties go round robin, to the first tied slice after the bank's
-// last winner. The monitor keeps its own skid counts and last winners from what it sees at the
-// ports and reads no state of the picker.
+// Beat n of a slice's ring goes to bank n mod 4. The monitor keeps its own skid counts and last
+// winners from the ports and reads no state of the picker.
 module gro_tb_egress_pick (
   input logic            clk,
   input logic            rst_n,
@@ -205,7 +196,7 @@ bind gro_regs_bank gro_tb_status_idle u_tb_idle (
 // does not guard against; every other beat goes as soon as its slice wants to send. The monitor
 // above is bound to this instance too and checks every pick. Every bank write is also checked
 // against the ring layout: beat n of slice q in bank n mod 4 at row 64q + (n mod 256) / 4, each
-// slice's beats in order (doc/spec.rst, host writer).
+// slice's beats in order.
 module gro_tb_egress_unit (
   input logic clk
 );

@@ -133,19 +133,17 @@ layout report, a review row or a failing test.
   `BUF_BASE_LO` during traffic and sees the run fail. Sign-off's bench, which may not reach inside
   the design, checks the `CTRL.run` half alone.
 - A hand-made mutant of the egress bank picker (the pick among the fullest skid buffers taking the
-  present round-robin pointer instead of the next one) passed all twelve runs because no run ever
-  gives the picker a tie: in the top the slices take the broadcast ingress beats in step, so the
-  writer's input carries one slice's beat a cycle (none of the 57,624 bank writes in the thirteen
-  runs met a second waiting slice). A monitor at `gro_writer_egress`'s ports now checks the rule
-  in every `make bench` run (a bank with a waiting beat writes one each cycle, the fullest skid
-  buffer wins, ties go to the first slice after the bank's last winner), and run `egress` also
-  drives a second `gro_writer_egress` alone with beats from up to four slices, where about 1,000
-  ties are decided; it fails on that mutant and on the one that takes the present pointer at every
-  level (`make bench-cases`). Its driver must hold back a beat that would overflow a full skid
-  buffer, since four slices sending at once can overflow it. Still open: the host writer's section
-  of `doc/spec.rst` does not state the rule, which the bench takes from the RTL's comment; that
-  the top never gives the picker a tie, or more than the skid buffers hold, is measured, not
-  shown; and sign-off's mutant check, whose bench leaves the monitor out, cannot see it.
+  present round-robin pointer instead of the next one) passed all twelve sign-off bench runs,
+  since the top never gives the picker a tie: the slices take the broadcast beats in step, and
+  none of 57,624 bank writes in the thirteen `make bench` runs met a second waiting slice. Run
+  `egress` drives a second `gro_writer_egress` alone from the bench, where a monitor at its ports
+  decides about 1,000 ties and catches the mutant (`make bench-cases`). The rule comes from the
+  RTL, since the specification's host writer section does not state it. That the top never
+  presents a tie is measured, not proven, and sign-off's mutant check, whose bench leaves the
+  monitor out, still passes the mutant.
+- The egress skid buffers rely on the slices never sending together. When four slices send at
+  once, as only run `egress` makes them do, a skid buffer can overflow, and the bench's driver
+  holds such a beat back. The design's credits do not guard against it.
 - The slice still takes about 4,000 hold buffers on data inputs, from about 80 ps of spread
   between gated clock branches.
 - Flat timing across the levels and the IR sums for each slice placement on a final top wait
