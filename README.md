@@ -57,7 +57,8 @@ Other targets:
 
 | target | what it does |
 |---|---|
-| `make bench` | builds the testbench with Verilator and runs its twelve runs |
+| `make bench` | builds the testbench with Verilator and runs its thirteen runs (sign-off's bench takes the first twelve; `test=egress` needs the monitors that `tb/gro_tb_inside.sv` binds inside the design) |
+| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic and two mutants of the egress bank picker, built under `BUILD` (about 20 minutes) |
 | `make cases` | regenerates the directed cases in `tests/cases` from the reference model |
 | `make model` | runs both Murphi models with rumur (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid and placement of a level |
@@ -126,10 +127,23 @@ layout report, a review row or a failing test.
   release edge that the interface specification gives.
 - Review row DR7b (a stall with the age timer off and few buffer ids) is open.
 - The writer's command queues copy `BUF_BASE` a cycle late and rely on the interface's rule that
-  it is written only while idle. No bench run or assertion checks that rule.
+  it, `FREE_BASE`, `FREE_SIZE`, `CQ_BASE` and `CQ_SIZE` are written only while idle. The bench's
+  APB monitor (`tb/gro_tb_apb.sv`) fails a run that writes one of them while `CTRL.run` is set or
+  `STATUS.idle` is low; every run writes them only while idle, and `make bench-cases` writes
+  `BUF_BASE_LO` during traffic and sees the run fail. Sign-off's bench, which may not reach inside
+  the design, checks the `CTRL.run` half alone.
 - A hand-made mutant of the egress bank picker (the pick among the fullest skid buffers taking the
-  present round-robin pointer instead of the next one) passed all twelve bench runs. Sign-off's own
-  mutant check passes at both levels, but the bench does not tell those two pickers apart.
+  present round-robin pointer instead of the next one) passed all twelve sign-off bench runs,
+  since the top never gives the picker a tie: the slices take the broadcast beats in step, and
+  none of 57,624 bank writes in the thirteen `make bench` runs met a second waiting slice. Run
+  `egress` drives a second `gro_writer_egress` alone from the bench, where a monitor at its ports
+  decides about 1,000 ties and catches the mutant (`make bench-cases`). The rule comes from the
+  RTL, since the specification's host writer section does not state it. That the top never
+  presents a tie is measured, not proven, and sign-off's mutant check, whose bench leaves the
+  monitor out, still passes the mutant.
+- The egress skid buffers rely on the slices never sending together. When four slices send at
+  once, as only run `egress` makes them do, a skid buffer can overflow, and the bench's driver
+  holds such a beat back. The design's credits do not guard against it.
 - The slice still takes about 4,000 hold buffers on data inputs, from about 80 ps of spread
   between gated clock branches.
 - Flat timing across the levels and the IR sums for each slice placement on a final top wait
