@@ -3,8 +3,8 @@ set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set row 0.27
 set site 0.054
 
-# Slice origins sit on a grid common to the rows, the site and every signal track, so the
-# abstract's pins land on the top's tracks.
+# Column widths and the south band follow a grid common to the rows, the site and the signal
+# tracks.
 set grid_x 1.728
 set grid_y 4.32
 proc snap_up {value grid} {
@@ -54,7 +54,11 @@ foreach column {west east south} {
 set slice_master [[ord::get_db] findMaster gro_slice]
 set slice_width [expr {[$slice_master getWidth] / $dbu}]
 set slice_height [expr {[$slice_master getHeight] / $dbu}]
-set pitch [expr {floor(($slice_height + $channel) / $grid_y) * $grid_y}]
+# The slice pitch is a multiple of 0.192 um, the M4 and M6 pitches of the abstract's pins, so one
+# set of tracks serves all four slices. A multiple of 4.32 um put every other slice's M6 pins half
+# a pitch off the tracks (top route 2).
+set pin_grid 192
+set pitch [expr {int(round(($slice_height + $channel) * $dbu)) / $pin_grid * $pin_grid / $dbu}]
 set stack_height [expr {3 * $pitch + $slice_height}]
 
 # The egress banks and u_freebuf stand in one column against the east edge, with the
@@ -119,7 +123,46 @@ foreach inst $slices {
   $inst setLocation [expr {round($slice_x * $dbu)}] [expr {round($slice_y * $dbu)}]
   $inst setPlacementStatus FIRM
 }
-puts [format "floorplan: slice pitch %.2f um, channel %.2f um" $pitch [expr {$pitch - $slice_height}]]
+puts [format "floorplan: slice pitch %.3f um, channel %.3f um" $pitch [expr {$pitch - $slice_height}]]
+
+# M4 and M6 tracks are laid on the slices' pin grid
+proc pin_layer {iterm} {
+  if {[$iterm getSigType] in {POWER GROUND}} {
+    return ""
+  }
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] ne "NULL"} {
+        return [[$box getTechLayer] getName]
+      }
+    }
+  }
+  return ""
+}
+proc pin_phase {iterm pitch} {
+  set box [$iterm getBBox]
+  return [expr {(([$box yMin] + [$box yMax]) / 2) % $pitch}]
+}
+set tech [ord::get_db_tech]
+foreach {layer x_offset x_pitch y_pitch} {M4 0.009 0.036 0.048 M6 0.012 0.048 0.064} {
+  set pitch_dbu [expr {round($y_pitch * $dbu)}]
+  set phases {}
+  foreach inst $slices {
+    foreach iterm [$inst getITerms] {
+      if {[pin_layer $iterm] eq $layer} {
+        lappend phases [pin_phase $iterm $pitch_dbu]
+      }
+    }
+  }
+  set phases [lsort -unique $phases]
+  if {[llength $phases] != 1} {
+    error "floorplan: slice pins on $layer lie on [llength $phases] track phases ($phases)"
+  }
+  set track_offset($layer) [lindex $phases 0]
+  odb::dbTrackGrid_destroy [$block findTrackGrid [$tech findLayer $layer]]
+  make_tracks $layer -x_offset $x_offset -x_pitch $x_pitch -y_offset [expr {$track_offset($layer) / $dbu}] -y_pitch $y_pitch
+  puts [format "floorplan: %s tracks at y offset %.3f um" $layer [expr {$track_offset($layer) / $dbu}]]
+}
 
 # egress banks north to south by index, then u_freebuf, centred on the stack
 set order {}
@@ -129,12 +172,30 @@ foreach index {0 1 2 3} {
 lappend order [lsearch -inline -glob [lmap inst $srams {$inst getName}] *u_freebuf*]
 set sram_x [expr {$core_margin + $core_width - $sram_width - 0.048}]
 set sram_top [expr {$core_margin + $south_height + ($stack_height + $column_height) / 2}]
+# place_macro puts each bank's pins on the M4 tracks laid above
 foreach name $order {
   set height [expr {[[[$block findInst $name] getMaster] getHeight] / $dbu}]
   set sram_top [expr {$sram_top - $height}]
   place_macro -macro_name $name -location [list $sram_x $sram_top] -orientation R0
   [$block findInst $name] setPlacementStatus FIRM
   set sram_top [expr {$sram_top - 2 * $macro_halo}]
+}
+
+# every M4 and M6 pin of the slices and banks on a track
+set off_track 0
+foreach inst [concat $slices $srams] {
+  foreach iterm [$inst getITerms] {
+    set layer [pin_layer $iterm]
+    if {$layer in {M4 M6}} {
+      set pitch_dbu [expr {$layer eq "M4" ? 48 : 64}]
+      if {[pin_phase $iterm $pitch_dbu] != $track_offset($layer)} {
+        incr off_track
+      }
+    }
+  }
+}
+if {$off_track > 0} {
+  error "floorplan: $off_track slice or bank pins off the M4 and M6 tracks"
 }
 
 source flow/$level/pins.tcl

@@ -6,9 +6,5 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 # The top's crossings over the slices leave a few hundred units of global overflow after the
 # iterations (top global route 3); the detailed router resolves them or reports them as DRC.
 set grt_options {-allow_congestion}
-# A second full route took the clock nets along other paths than the first, and the hold buffers
-# placed against the first route's skew became setup misses of up to -470 ps (top global route 4).
-set grt_incremental 1
-
-# the slices' M4 pins sit on the slice's own tracks, half a pitch off the die's
-set block_tracks {M4 0.009 0.036 0.012 0.048}
+# the clock keeps its first routes through the second global route
+set grt_keep_clock_routes 1

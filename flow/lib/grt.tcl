@@ -23,13 +23,37 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -verbose {*}$grt_options
 
-# repair against the routed estimate, then route what moved
-if {![info exists grt_incremental]} {
-  set grt_incremental 0
+# The clock routes of the first pass are saved with the pins they reach, so that they can be
+# given back after the second pass (see below).
+if {![info exists grt_keep_clock_routes]} {
+  set grt_keep_clock_routes 0
 }
-if {$grt_incremental} {
-  global_route -start_incremental
+proc grt_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$box xMin] [$box yMin]]
+  }
+  return [lsort $pins]
 }
+set clock_guides {}
+if {$grt_keep_clock_routes} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [[$guide getLayer] getName] [[$guide getViaLayer] getName] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    lappend clock_guides [list [$net getName] [grt_clock_pins $net] $guides]
+  }
+}
+
+# repair against the routed estimate, then route again
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
@@ -39,19 +63,70 @@ for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
 }
 detailed_placement
 
-# The incremental route after repair ends congested on the slice (GRT-0116), so there every net
-# is routed again with the same overflow iterations as the first pass. A level that allows
-# congestion keeps its first routes and reroutes only the nets that repair changed.
-if {$grt_incremental} {
-  global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
+# The second pass below keeps the clock's first routes, which no estimate after it reads, so the
+# stage's figures are taken here, on the first pass's routes and placement estimates for the
+# nets that repair changed.
+if {$grt_keep_clock_routes} {
+  set stage grt
+  source flow/lib/report_stage.tcl
+}
+
+global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
+
+# The second pass takes some clock nets along other paths than the first, and the hold buffers
+# placed against the first pass's skew then became setup misses of up to -470 ps (top global
+# route 4). Each clock net whose pins have not moved gets its first routes back for the detailed
+# route. The incremental route, which would keep them too, stopped
+# in the setup repair with GRT-0228 at the top (top global route 6).
+if {$grt_keep_clock_routes} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set kept 0
+  set moved 0
+  foreach entry $clock_guides {
+    lassign $entry name pins guides
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [grt_clock_pins $net] ne $pins} {
+      incr moved
+      continue
+    }
+    $net clearGuides
+    foreach item $guides {
+      lassign $item layer via_layer x0 y0 x1 y1 congested jumper term
+      set guide [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via_layer] \
+        [odb::Rect guide_box $x0 $y0 $x1 $y1] $congested]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $term
+    }
+    incr kept
+  }
+  puts "grt: first routes kept on $kept clock nets, $moved clock nets with moved pins routed again"
+
+  # the guides as the database now holds them
+  set handle [open $out/route.guide w]
+  foreach net [$block getNets] {
+    set guides [$net getGuides]
+    if {[llength $guides] == 0} {
+      continue
+    }
+    puts $handle [$net getName]
+    puts $handle "("
+    foreach guide $guides {
+      set box [$guide getBox]
+      puts $handle "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
+    }
+    puts $handle ")"
+  }
+  close $handle
 } else {
-  global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
+  write_guides $out/route.guide
 }
 global_connect
 check_placement -verbose
 write_db $out/6_1_grt.odb
-write_guides $out/route.guide
 
-estimate_parasitics -global_routing
-set stage grt
-source flow/lib/report_stage.tcl
+if {!$grt_keep_clock_routes} {
+  estimate_parasitics -global_routing
+  set stage grt
+  source flow/lib/report_stage.tcl
+}
