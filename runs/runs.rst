@@ -461,6 +461,51 @@ without macros, fill or taps.
      - 0
      - not run
      - n/a
+   * - top route 2
+     - gro_top
+     - detailed route of global route 4, stopped at 90% of its first iteration
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37,924 router markers at 90%
+     - n/a
+   * - top global route 6
+     - gro_top
+     - global route of tree 8 with the incremental route, stopped by GRT-0228 in setup repair
+     - -340.9 (before repair)
+     - -78,486
+     - -172.8 (FF, before repair)
+     - 0
+     - not run
+     - n/a
+   * - top global route 7
+     - gro_top
+     - global route of tree 8, repair, second full route keeping the first clock routes
+     - -417.6
+     - -203,617
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 10,823
+   * - top placement 17
+     - gro_top
+     - placement 16's netlist on slices at a 186.816 um pitch, tracks on the slices' pins
+     - -78.1 / -108.1
+     - -78 / -193
+     - +3.4 (SS)
+     - n/a
+     - n/a
+     - 10,109
+   * - top tree 10
+     - gro_top
+     - clock tree of placement 17, tree 8's settings
+     - -57.8
+     - -2,695
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,318
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -482,7 +527,9 @@ The deciding runs have their own records:
   13, trees 3 to 6 and the first global routes* and *Top placements 14 to 16*
 - top global route 4, top route 1, top tree 9 and top global route 5: *Top global route 4 and the
   first top route*
+- top route 2, top global routes 6 to 8, top placement 17 and top tree 10: *Top route 2 and the
+  slices' track grid*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 16, and ``gro_slice.route.png`` from the
+placed databases of slice placement 8 and top placement 17, and ``gro_slice.route.png`` from the
 final database of slice route 1.

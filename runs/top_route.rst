@@ -60,7 +60,8 @@ The first detailed route stopped in pin access on ``buf_id[0]`` of ``u_slice0`` 
 the core's corner, 1.08 um from the die's, so every slice's M4 pins fall halfway between the top's
 M4 tracks (571.32 um is 11,902.5 track pitches). The router reached all the others off track. A
 pin access run with the M4 tracks laid again on the slices' grid (y offset 0.036 um instead of
-0.012 um) found every pin, the SRAMs' included, and the route stage now does that before routing.
+0.012 um) found every pin, the SRAMs' included, and the route stage then did that before routing. From top
+placement 17 the floorplan lays the tracks (*Top route 2 and the slices' track grid*).
 
 Top route 1
 -----------

@@ -82,12 +82,12 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | -6.4 ps WNS on 25 endpoints, **missed** (from `rst_n`) | slice sign-off, after the ECO |
 | hold at FF, slice | >= 0 | +3.5 ps | slice sign-off |
-| core clock at SS, top | 888 ps, WNS >= 0 | +16.5 ps placed with ideal clocks (-13.5 ps with 30 ps for skew); -76.7 ps after the tree; -470.4 ps at global route, **missed** | top placements 15 and 16, top tree 8, top global route 4 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -57.8 ps after the tree (placement 17); -417.6 ps at global route after hold repair, **missed** | top tree 10, top global route 7 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 6.3% after the tree | slice global route 3, top placement 16, top tree 8 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
-| channels between slices | <= 12 um | 10.80 um | top placement 15 (floorplan log) |
+| channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice route 1, `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.47% against its 0.5% share (pass); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate) | slice sign-off; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off (`size`) |
@@ -105,17 +105,18 @@ layout report, a review row or a failing test.
 
 ## Open items
 
-- The top's tree misses setup by 76.7 ps at SS after repair (top tree 8, TNS -15 ns), worst from
-  `u_slice0` to the writer's command queues. Its global route (top global route 4) has no
-  overflow, but the routed clock wires across the slices are far slower than their estimate, and
-  after a second full route setup stands at -470.4 ps and hold at FF at -82.2 ps (*Top global
-  route 4 and the first top route*). A tree for each column (top tree 9) was worse at the tree and
-  at global route, and the flow keeps one tree. After repair the flow now reroutes only the
-  changed nets.
-- The top has no detailed route, stream or sign-off run. Its first detailed route was stopped in
-  its first iteration. The slices' M4 pins lie half a track off the die's grid, which the route
-  stage mends by laying the M4 tracks on the slices' grid. The bump feed points are in the top's
-  sign-off configuration (`make power-sources`).
+- The top's tree misses setup by 57.8 ps at SS after repair (top tree 10, on placement 17). At
+  global route the hold repair meets hold at FF with chains of up to 35 buffers on paths that then
+  miss setup at SS by up to 417.6 ps (top global route 7, on tree 8). The register bank's clock
+  gates hang from a long wire across the slices, which is the likely cause. The global route stage
+  keeps the clock's first routes through its second route, since the incremental route stopped
+  with GRT-0228.
+- The top has no detailed route, stream or sign-off run. Its detailed route needs about eight hours
+  at eight threads (1.58 m of wire against 0.48 m for the slice), more than one working session,
+  so the route stage can now run in parts (`ROUTE_END_ITER`, `ROUTE_RESUME`). Resuming a part has
+  not been run yet. Top route 2 was stopped in its first iteration, and its start showed every
+  other slice's M6 pins half a track off. The floorplan now puts the slices at a pitch of 186.816
+  um, a multiple of the M4 and M6 pitches, and lays those tracks on the slices' pins.
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - The slice's sign-off misses are listed in `signoff/pending` with their figures: setup -6.4 ps
   from the `rst_n` port through the reset's fanout, two clock pins at 61.8 ps slew at TT against
