@@ -21,6 +21,15 @@ set pin_layers {M4 M6}
 set place_density 0.60
 set min_layer M2
 set max_layer M6
+set resize_extra flow/gro_slice/resize.tcl
+
+# Slew repair aims 15% under the limit and runs again on the final global route. Nets that the
+# timing and hold repairs had changed came out at up to 392 ps against the 320 ps limit.
+set repair_design_options {-slew_margin 15}
+set repair_design_after_route 1
+
+# repair after the tree
+set repair_constraints flow/gro_slice/repair.tcl
 
 # scan
 set scan_groups {clk {0 1 2 3}}

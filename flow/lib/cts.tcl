@@ -39,9 +39,20 @@ set ::clock_tree_built 1
 read_sdc $sdc_func
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+# a level may hold some ports to a tighter budget than its constraints while it repairs
+if {[info exists repair_constraints]} {
+  source $repair_constraints
+}
 estimate_parasitics -placement
 
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
+# the level's tighter budgets hold for setup repair alone
+if {[info exists repair_constraints]} {
+  read_sdc $sdc_func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+}
 # one call of the hold repair stops short here, and a second one carries on
 for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$hold_options

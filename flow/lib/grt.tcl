@@ -12,6 +12,10 @@ read_sdc $sdc_func
 set_dont_use $dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 set_propagated_clock [all_clocks]
+# a level may hold some ports to a tighter budget than its constraints while it repairs
+if {[info exists repair_constraints]} {
+  source $repair_constraints
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -24,9 +28,19 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion.rpt -verbose {*}$grt_options
 
 # repair against the routed estimate, then route what moved
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
 estimate_parasitics -global_routing
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
+# the level's tighter budgets hold for setup repair alone
+if {[info exists repair_constraints]} {
+  read_sdc $sdc_func
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 # one call of the hold repair stops short here, and a second one carries on
 for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$hold_options
@@ -36,6 +50,16 @@ detailed_placement
 # The incremental route after repair ends congested on the slice (GRT-0116), so every net is
 # routed again with the same overflow iterations as the first pass.
 global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_congestion_repaired.rpt -verbose {*}$grt_options
+
+# A level may repair slews once more on the final route, since nets that the timing and hold
+# repairs changed had no wires in the estimate. Its few buffers are routed incrementally.
+if {[info exists repair_design_after_route] && $repair_design_after_route} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design {*}$repair_design_options
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_final.rpt
+}
 global_connect
 check_placement -verbose
 write_db $out/6_1_grt.odb

@@ -20,9 +20,17 @@ if {[info exists split_block_inputs]} {
   global_connect
 }
 
+# a level may buffer its ports or split nets ahead of the repair
+if {[info exists resize_extra]} {
+  source $resize_extra
+}
+
 # drivers and fanout, then setup with the tree's expected skew as margin, then legal rows
+if {![info exists repair_design_options]} {
+  set repair_design_options {}
+}
 estimate_parasitics -placement
-repair_design
+repair_design {*}$repair_design_options
 repair_timing -setup -skip_last_gasp -setup_margin $skew_estimate
 detailed_placement
 global_connect
