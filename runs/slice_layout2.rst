@@ -1,0 +1,173 @@
+Slice layout 2
+==============
+
+Slice layout 2 is a second layout of ``gro_slice`` from the synthesized netlist, floorplan, grid
+and global placement of slice route 1. Outline, pins and pin layers are those of the abstract
+that the top is placed against. The layout is meant to remove the four sign-off misses of slice
+route 1: setup at SS from ``rst_n``, two clock pins over the clock slew limit at TT, one data pin
+over the slew limit at SS and eight ports that meet logic with no buffer.
+
+Every stage runs with six threads. The resize stage took under two minutes, the tree under three
+and the global route with its repairs about ten.
+
+Changes
+-------
+
+The shared scripts keep their behaviour unless a level sets the variables below, so the top's
+flow is unchanged.
+
+================================ ============================================================
+setting                          effect in the slice
+================================ ============================================================
+``resize_extra``                 ``flow/gro_slice/resize.tcl`` runs in the resize stage ahead
+                                 of the repair: port buffers and the reset split
+``repair_design_options``        ``-slew_margin 15`` on every slew repair
+``repair_design_after_route``    slew repair once more on the final global route, with an
+                                 incremental route of its buffers
+``repair_constraints``           ``flow/gro_slice/repair.tcl`` holds ``rst_n`` to 20 ps more
+                                 than its budget during setup repair after the tree
+``cts_cluster_diameter``         40 um instead of 60
+================================ ============================================================
+
+Port buffers
+~~~~~~~~~~~~
+
+``buffer_ports`` puts a BUFx4 behind every input and ahead of every output that has logic (606
+inputs and 364 outputs). The clock port is left out by the command, and the four unread inputs
+have no load to buffer. Left where the command puts them, at the pins, the buffers filled the
+edge of the west band and the first global route overflowed by 542 tracks, all of it within
+10 um of the west edge between y = 80 and 110 um.
+
+Each buffer is therefore moved toward the logic it serves, by a quarter of the distance from
+the pin to the mean position of its loads (or its driver, for an output), at least 8 um and at
+most halfway. Halfway alone routed without overflow, but the outside driver then carried the
+longer wire, 20.7 ps from ``hdr_data[356]`` at SS. A quarter alone overflowed by 29 tracks.
+
+Reset
+~~~~~
+
+The 128 valid flops of the pipeline take ``rst_n`` through an AND gate each. In slice route 1
+they shared the reset's buffer tree, whose branch to them had two stages of 98.9 and 115.3 ps at
+global route, and repair left them at -7.7 ps there. The resize stage now
+moves those 128 gate inputs to a net of their own, driven by one BUFx8 at their mean position
+from the port's first buffer, and the slew repair builds its tree from there.
+
+The rest of the reset tree met setup at global route but lost about 18 ps between global and
+detailed routing in slice route 1, and the routed layout takes cell swaps alone. Setup repair
+after the tree, at the tree and global route stages, therefore holds ``rst_n`` to an input delay
+of 464 ps instead of 444. The constraints are read again before hold repair, so hold is repaired
+against the real budget. With the tighter budget left in place for hold repair as well, hold
+repair at the tree stopped at +1.1 ps at FF (132 hold buffers, RSZ-0064), because the same D
+pins carry the reset's setup paths.
+
+Slews
+~~~~~
+
+With the plain flow, the global route of attempt 2 ended with 16 pins at up to 392 ps
+against the 320 ps limit, all on one OR2 output that fans out to 17 gates 50 um away (net
+``_30597_``). Slew repair had found nothing there, because the net had been changed by the
+timing repair after the first route and had no wires in the estimate. A second slew repair on
+placement estimates right after the timing repair did not find it either (attempt 2b), and
+attempt 4 still ended with two pins at 368 and 342 ps. The slew repair now runs again on the final global
+route, with ``-slew_margin 15`` as everywhere, and the buffers it adds are routed incrementally
+(7 nets, 11 buffers in the final run).
+
+Clock tree
+~~~~~~~~~~
+
+In slice route 1 the clock pins of ``u_regs.win_data[200]`` were at 61.8 ps at TT, on a BUFx8
+leaf that drove 20 sinks spread over 60 um. Leaves now gather sinks within 40 um. The flow
+loads SS and FF only, so the clock slew at TT is seen only at sign-off.
+
+Attempts
+--------
+
+Figures are from the stage reports at SS and FF with the flow's parasitics, setup at SS and hold
+the worse of the two corners. They are read against the real budgets, except in attempt 3, whose
+reports still held ``rst_n`` to 464 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - port buffers
+     - other change
+     - tree setup / hold (ps)
+     - global route
+     - global route setup / hold (ps)
+   * - 1
+     - at the pins
+     -
+     - +5.2 / +10.0
+     - 542 overflow
+     - not reached
+   * - 2
+     - halfway
+     -
+     - not kept
+     - no overflow, 16 pins at up to 392 ps
+     - +4.0 / +4.3
+   * - 2b
+     - halfway
+     - slew repair on placement estimates after the timing repair
+     - as 2
+     - no overflow, the same 16 pins
+     - +4.0 / +4.3
+   * - 3
+     - halfway
+     - ``rst_n`` at 464 ps in every repair after the tree
+     - +3.0 / +1.1
+     - stopped
+     - stopped
+   * - 4
+     - halfway
+     - ``rst_n`` at 464 ps in setup repair alone
+     - -0.4 / +10.0
+     - no overflow, 2 pins at 368 and 342 ps
+     - -3.0 / +4.9
+   * - 4b
+     - halfway
+     - as 4, and slew repair on the final route
+     - as 4
+     - no overflow, no slew violation
+     - -3.0 / +4.8
+   * - 5
+     - a quarter
+     - as 4b
+     - +4.6 / +10.0
+     - 29 overflow
+     - not reached
+   * - 6
+     - a quarter, 8 um to halfway
+     - as 4b
+     - +4.6 / +10.0
+     - no overflow, no slew violation
+     - -2.9 / +4.2
+
+Attempt 6 is the layout taken on. Its global route reports setup at -2.9 ps on one clock gate
+enable, from ``hdr_valid`` through its new port buffer to ``u_wide.g_row[2].u_gate.u_icg``::
+
+                      444.0  795.0 ^ input external delay
+     1    3.1   23.3    9.9  804.9 ^ hdr_valid (in)
+     6   13.4   44.7   37.5  842.5 ^ input3763/Y (BUFx4_ASAP7_75t_SL)
+     ...
+                48.3    3.4  996.6 ^ u_wide.g_row[2].u_gate.u_icg/ENA (ICGx1_ASAP7_75t_L)
+                      185.7 1073.7   clock network delay (propagated)
+                      -53.0  993.7   library setup time
+                              -2.9   slack (VIOLATED)
+
+The clock gate is clocked 165 ps before the registers' mean arrival, from which the input budget
+counts, and every other cell on the path is SLVT already. In slice route 1 the same port drove
+its logic directly and this path was not among the failing ones. The ECO stage can still swap
+the clock gate for its SLVT twin. No ``rst_n`` path is among the ten worst endpoints of the global
+route, so their slack there is at least +8.0 ps.
+
+Detailed route
+--------------
+
+The detailed route of attempt 6 (``flow/lib/route.tcl``, six threads) was started at 02:36 UTC.
+Its first iteration took 47 min 37 s (4 h 31 min of processor time) and ended with 17,475
+violations, against 29 min 42 s at eight threads and 17,398 violations in slice route 1::
+
+    [INFO DRT-0199]   Number of violations = 17475.
+    [INFO DRT-0267] cpu time = 04:31:26, elapsed time = 00:47:37, memory = 16090.79 (MB), peak = 17525.41 (MB)
