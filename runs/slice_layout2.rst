@@ -48,36 +48,37 @@ Reset
 
 The 128 valid flops of the pipeline take ``rst_n`` through an AND gate each. In slice route 1
 they shared the reset's buffer tree, whose branch to them had two stages of 98.9 and 115.3 ps at
-global route, and repair left them at -7.7 ps there. The resize stage now
-moves those 128 gate inputs to a net of their own, driven by one BUFx8 at their mean position
-from the port's first buffer, and the slew repair builds its tree from there.
+global route, and repair left them at -7.7 ps there. The resize stage now moves those 128 gate
+inputs to a net of their own, driven by one BUFx8 at their mean position from the port's first
+buffer, and the slew repair builds its tree from there.
 
-The rest of the reset tree met setup at global route but lost about 18 ps between global and
-detailed routing in slice route 1, and the routed layout takes cell swaps alone. Setup repair
-after the tree, at the tree and global route stages, therefore holds ``rst_n`` to an input delay
-of 464 ps instead of 444. The constraints are read again before hold repair, so hold is repaired
-against the real budget. With the tighter budget left in place for hold repair as well, hold
-repair at the tree stopped at +1.1 ps at FF (132 hold buffers, RSZ-0064), because the same D
-pins carry the reset's setup paths.
+In slice route 1 the reset's worst paths lost about 18 ps between the global route (-7.7 ps)
+and the extracted route (-25.6 ps), and the routed layout takes cell swaps alone. Setup repair
+at the tree and global route stages therefore holds ``rst_n`` to an input delay of 464 ps
+instead of 444. The constraints are read again before hold repair, so hold is repaired
+against the real budget. With the tighter budget left in place for hold repair as well
+(attempt 3), hold repair at the tree stopped at +1.1 ps at FF with 132 hold buffers and
+RSZ-0064, against +10.0 ps without it.
 
 Slews
 ~~~~~
 
 With the plain flow, the global route of attempt 2 ended with 16 pins at up to 392 ps
-against the 320 ps limit, all on one OR2 output that fans out to 17 gates 50 um away (net
-``_30597_``). Slew repair had found nothing there, because the net had been changed by the
-timing repair after the first route and had no wires in the estimate. A second slew repair on
+against the 320 ps limit, all on one OR2 output (net ``_30597_``), 16 of whose 17 loads lie 42
+to 54 um from it. Slew repair had found nothing there. The timing repair after the first route
+had removed a buffer and cloned gates, and the net most likely had no wires in the estimate, as
+it showed no wire capacitance in a later session on the saved database. A second slew repair on
 placement estimates right after the timing repair did not find it either (attempt 2b), and
-attempt 4 still ended with two pins at 368 and 342 ps. The slew repair now runs again on the final global
-route, with ``-slew_margin 15`` as everywhere, and the buffers it adds are routed incrementally
-(7 nets, 11 buffers in the final run).
+attempt 4 still ended with two pins at 368 and 342 ps. The slew repair now runs again on the
+final global route, with ``-slew_margin 15`` as everywhere, and the buffers it adds are routed
+incrementally (7 nets, 11 buffers in the final run).
 
 Clock tree
 ~~~~~~~~~~
 
 In slice route 1 the clock pins of ``u_regs.win_data[200]`` were at 61.8 ps at TT, on a BUFx8
-leaf that drove 20 sinks spread over 60 um. Leaves now gather sinks within 40 um. The flow
-loads SS and FF only, so the clock slew at TT is seen only at sign-off.
+leaf with 20 sinks clustered within 60 um. Leaves now gather sinks within 40 um. The flow
+loads SS and FF only, and an estimate at TT is given below.
 
 Attempts
 --------
@@ -171,3 +172,43 @@ violations, against 29 min 42 s at eight threads and 17,398 violations in slice 
 
     [INFO DRT-0199]   Number of violations = 17475.
     [INFO DRT-0267] cpu time = 04:31:26, elapsed time = 00:47:37, memory = 16090.79 (MB), peak = 17525.41 (MB)
+
+The router process ended at 03:41 UTC, early in the second iteration at 17.3 GB, with no message
+in its log. Another detailed route, started at 03:22, ran beside it and held 29 GB of the
+machine's 47 GB at 04:28, so the process was most likely stopped for memory. It was not started again, because at this pace the route
+needs about four hours and the same 17 to 20 GB. Layout 2 therefore has no routed database, no
+ECO, stream, final abstract or sign-off run.
+
+On the global-routed database
+-----------------------------
+
+These figures are estimates from the global-routed database of attempt 6, not sign-off results.
+
+The abstract was written from it (``SLICE_VIEW_STAGE=6_1_grt``, SS). Against the present
+abstract of slice route 1, the size (117.234 by 174.96 um), the 978 pins with their 2,996 shape,
+direction and use records, and the 20 lines of obstructions are identical. The synthesized
+netlist, floorplan, grid and global placement are byte for byte those of slice route 1, and no
+later stage places pins.
+
+Clock pin slew at TT was read on both global-routed databases with the flow's placement
+estimate and clock wires on M5. Slice route 1 reads 51.8 ps at ``u_regs.win_data[200]``, the pin
+that sign-off found at 61.8 ps, and layout 2 reads 40.2 ps at its worst pin
+(``u_pipe.p1_hdr[198]``).
+
+In a session that routes the database again globally, with SS and FF loaded, the worst setup is
++5.1 ps, the worst path from ``rst_n`` +31.3 ps (to ``u_verdicts.rd_ptr[0]``), the worst from
+``rst_n`` to the pipeline's valid flops +99.1 ps, and no pin is over the slew or capacitance
+limit. The stage's own report, on its final global route, gives -2.9 ps on the clock gate enable
+above.
+
+Open
+----
+
+- Detailed route, extraction, the ECO, fill, the stream, the final abstract and the sign-off run
+  of layout 2 were not run to the end, so none of the four misses is shown fixed at sign-off and
+  ``signoff/pending`` is unchanged.
+- The clock gate enable from ``hdr_valid`` (-2.9 ps at global route) may become a new setup miss.
+- Hold after global route is +4.2 ps at FF, against +3.5 ps at sign-off for slice route 1.
+- The make rules do not list ``flow/gro_slice/resize.tcl`` and ``flow/gro_slice/repair.tcl``
+  among the prerequisites of the placement, tree and global-route databases, so a change to
+  either alone does not rebuild them.
