@@ -121,3 +121,23 @@ the capturing flop's clock arrives at 528.7 ps against 564.8 ps at the launching
 pair's arrivals at FF were not read, so that the skew reverses at FF, and one pair then misses
 hold at FF and setup at SS at once, is the likely cause but not a measured one. The figures after hold repair use stale routes for the nets
 whose pins the final legalisation moved (EST-0026, ``Missing route to pin``).
+
+A tree from the middle channel
+------------------------------
+
+The clock nets that cross the slices on one wire can be listed from tree 10's database. Among them
+are ``clknet_1_0_0_clk`` (x = 54 to 211 um at y = 281 to 306 um) and ``delaynet_27_clk`` (x = 35
+to 211 um at y = 299 to 303 um), both over ``u_slice2``, where the router must go round through a
+channel. A tree-only run on placement 16, outside the flow, hung each column's registers and clock
+gates from a BUFx16f at that column's mouth of the middle channel, so that only the net between the
+two mouths crosses, and it does so inside the channel. Arrivals at the top's registers at SS, in ps:
+
+=========================== ================== ==================
+tree-only run               placement estimate global route
+=========================== ================== ==================
+the flow's tree (tree 8)    540 to 656         553 to 871
+a buffer at each mouth      623 to 833         645 to 874
+=========================== ================== ==================
+
+The routed arrivals stay within 41 ps of the estimate, but the tree builder's balance of the two
+columns leaves them spread over 229 ps, so this is not yet a tree for the flow.
