@@ -506,6 +506,15 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,318
+   * - slice layout 2
+     - gro_slice
+     - detailed route, ECO (no swap), fill, stream and views of layout 2, full sign-off
+     - +1.5
+     - 0
+     - +2.5 (FF)
+     - 0
+     - 0 (router), pass (sign-off)
+     - 7,971
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -527,6 +536,7 @@ The deciding runs have their own records:
   13, trees 3 to 6 and the first global routes* and *Top placements 14 to 16*
 - top global route 4, top route 1, top tree 9 and top global route 5: *Top global route 4 and the
   first top route*
+- slice layout 2: *Slice layout 2*
 - top route 2, top global routes 6 to 8, top placement 17 and top tree 10: *Top route 2 and the
   slices' track grid*
 

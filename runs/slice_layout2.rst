@@ -209,14 +209,36 @@ In a session that routes the database again globally, with SS and FF loaded, the
 limit. The stage's own report, on its final global route, gives -2.9 ps on the clock gate enable
 above.
 
+Sign-off
+--------
+
+Slice sign-off 2 is the full ``signoff run`` on layout 2's final database, at eight threads
+beside other runs (31 minutes). Every check that judged the former misses passes, and slack,
+clocks and electrical failed only because the slice's rows in ``signoff/pending`` had nothing
+left under them::
+
+    fail pending/setup/func/SS: nothing fails under the pending row gro_slice:slack:setup/func/SS: remove the row
+    fail pending/slew/func/TT: nothing fails under the pending row gro_slice:clocks:slew/func/TT: remove the row
+    fail pending/port_buffers: nothing fails under the pending row gro_slice:electrical:port_buffers: remove the row
+    SIGNOFF FAIL gro_slice (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Those six rows are removed. ``runs/signoff.csv`` holds this run's figures:
+
+=============================== ================ ================
+figure                          slice route 1    slice layout 2
+=============================== ================ ================
+setup slack at SS (ps)          -6.4             +1.5
+hold slack (ps)                 +3.5             +2.5
+cell area (um2)                 7,929            7,971
+wire length (um)                382,710          382,569
+static IR drop at margin        0.47%            0.47%
+=============================== ================ ================
+
 Open
 ----
 
-- Detailed route, extraction, the ECO, fill, the stream, the final abstract and the sign-off run
-  of layout 2 were not run to the end, so none of the four misses is shown fixed at sign-off and
-  ``signoff/pending`` is unchanged.
-- The clock gate enable from ``hdr_valid`` (-2.9 ps at global route) may become a new setup miss.
-- Hold after global route is +4.2 ps at FF, against +3.5 ps at sign-off for slice route 1.
 - The make rules do not list ``flow/gro_slice/resize.tcl`` and ``flow/gro_slice/repair.tcl``
   among the prerequisites of the placement, tree and global-route databases, so a change to
   either alone does not rebuild them.
+- Hold at sign-off is +2.5 ps. Flat timing across the levels has read hold inside a block 4 to 6
+  ps worse than alone on another design, so this margin may not hold at the top.
