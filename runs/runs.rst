@@ -506,6 +506,15 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,318
+   * - top global route 8
+     - gro_top
+     - global route of tree 10, stopped in its hold repair
+     - -100.2 (after setup repair)
+     - n/a
+     - -119.2 (before hold repair)
+     - 0
+     - not run
+     - n/a
    * - slice layout 2
      - gro_slice
      - detailed route, ECO (no swap), fill, stream and views of layout 2, full sign-off

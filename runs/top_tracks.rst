@@ -88,17 +88,17 @@ for the nets that repair changed.
 
 Top global route 7 ran that stage on tree 8 at four threads in 2 hours 25 minutes (5.0 GB). It
 kept the first routes of 1,766 clock nets and routed 60 again. Its figures repeat top global
-route 4's up to the hold repair, and the stage's report reads:
+route 4's up to the hold repair. Each column is read after the step that it names, the last
+one from the stage's report:
 
-=============================== ============ ============ ============
-figure                          before repair after setup after hold
-                                              repair       repair
-=============================== ============ ============ ============
-setup WNS at SS (ps)            -340.9       -146.3       -417.6
-setup TNS at SS (ns)            -78.5        -32.7        -203.6
-setup WNS at FF (ps)            n/a          n/a          +75.3
-hold WNS at FF (ps)             -172.8       n/a          +10.0
-=============================== ============ ============ ============
+=============================== ============= ============ ===========
+figure                          before repair setup repair hold repair
+=============================== ============= ============ ===========
+setup WNS at SS (ps)            -340.9        -146.3       -417.6
+setup TNS at SS (ns)            -78.5         -32.7        -203.6
+setup WNS at FF (ps)            n/a           n/a          +75.3
+hold WNS at FF (ps)             -172.8        n/a          +10.0
+=============================== ============= ============ ===========
 
 The hold repair itself takes setup from -146.3 to -417.6 ps, before any second route, so the
 reading of top global route 4 above (hold buffers placed against one route's skew and then met by
@@ -121,6 +121,26 @@ the capturing flop's clock arrives at 528.7 ps against 564.8 ps at the launching
 pair's arrivals at FF were not read, so that the skew reverses at FF, and one pair then misses
 hold at FF and setup at SS at once, is the likely cause but not a measured one. The figures after hold repair use stale routes for the nets
 whose pins the final legalisation moved (EST-0026, ``Missing route to pin``).
+
+Top global route 8
+------------------
+
+Top global route 8 took tree 10 through the same stage at four threads. Its first route ended
+without overflow, and the repair then read:
+
+======================================== ============== ==============
+figure                                   global route 7 global route 8
+======================================== ============== ==============
+setup WNS at SS before repair (ps)       -340.9         -219.3
+endpoints failing setup before repair    1,092          901
+setup WNS at SS after setup repair (ps)  -146.3         -100.2
+hold WNS before hold repair (ps)         -172.8         -119.2
+hold TNS before hold repair (ns)         -95.1          -3.9
+endpoints failing hold                   2,299          964
+======================================== ============== ==============
+
+Its hold repair had run for more than 85 minutes when the working session ended, so it has no
+database or stage report.
 
 A tree from the middle channel
 ------------------------------

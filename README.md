@@ -108,7 +108,9 @@ layout report, a review row or a failing test.
 - The top's tree misses setup by 57.8 ps at SS after repair (top tree 10, on placement 17). At
   global route the hold repair meets hold at FF with chains of up to 35 buffers on paths that then
   miss setup at SS by up to 417.6 ps (top global route 7, on tree 8). The register bank's clock
-  gates hang from a long wire across the slices, which is the likely cause. The global route stage
+  gates hang from a long wire across the slices, which is the likely cause. On tree 10 the global
+  route reads -219.3 ps before repair and -100.2 ps after setup repair, and its hold repair was
+  stopped with the session (top global route 8). The global route stage
   keeps the clock's first routes through its second route, since the incremental route stopped
   with GRT-0228.
 - The top has no detailed route, stream or sign-off run. Its detailed route needs about eight hours
