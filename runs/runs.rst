@@ -517,7 +517,7 @@ without macros, fill or taps.
      - n/a
    * - slice layout 2
      - gro_slice
-     - detailed route, ECO (no swap), fill, stream and views of layout 2, full sign-off
+     - detailed route, ECO (no swap), fill, stream and views of layout 2, full sign-off (SIGNOFF PASS)
      - +1.5
      - 0
      - +2.5 (FF)

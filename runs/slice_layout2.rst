@@ -222,7 +222,13 @@ left under them::
     fail pending/port_buffers: nothing fails under the pending row gro_slice:electrical:port_buffers: remove the row
     SIGNOFF FAIL gro_slice (not signed off): 26 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Those six rows are removed. ``runs/signoff.csv`` holds this run's figures:
+Those six rows are removed, and slice sign-off 3, the same full run on the same database at ten
+threads (32 minutes), ends::
+
+    SIGNOFF PASS gro_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``runs/signoff.csv`` holds the figures of slice sign-off 2, which slice sign-off 3's record
+check finds within its bounds:
 
 =============================== ================ ================
 figure                          slice route 1    slice layout 2

@@ -94,7 +94,7 @@ parasitics. The SRAM views are typical only, so every path through an SRAM is an
 | top's own cells | <= 42,000 (1.5 x 28,000) | 51,652 synthesized, **over** | top placement 15 |
 | mutants caught | 85% all, 70% control | pass at both levels | `make test` (`mutants`) |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
-| sign-off, slice | SIGNOFF PASS | 26 checks pass; slack, clocks and electrical failed only on the slice's rows in `signoff/pending`, under which nothing fails any more, and those rows are removed | slice sign-off 2 (`runs/signoff.csv`) |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 3, on slice layout 2 (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | not run: the top has no route | |
 
 ## RTL freeze
