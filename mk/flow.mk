@@ -16,7 +16,7 @@ ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 .PHONY: kit synth-slice floorplan-slice pdn-slice place-slice abstract-slice \
 	synth-top floorplan-top pdn-top place-top ir-top floorplan-check floorplan-check-slice ci-flow \
-	check-place-slice check-cases early-slice early-top pictures \
+	check-place-slice check-cases spef-cases early-slice early-top pictures \
 	cts-slice grt-slice route-slice gds-slice cts-top grt-top route-top gds-top power-sources
 
 # unpacked liberty, read by yosys, abc and openroad
@@ -172,7 +172,11 @@ check-place-slice: $(PD)/gro_slice/4_place.odb
 	  [ $$status -eq 0 ] || exit 1; \
 	done
 
-ci-flow: synth-slice place-slice check-place-slice floorplan-check-slice
+ci-flow: synth-slice place-slice check-place-slice floorplan-check-slice spef-cases
+
+# the global route stage's SPEF merge on a good and a bad input
+spef-cases:
+	bash tests/cases/spef/run.sh
 
 early-slice: $(PD)/gro_slice/4_place.odb
 	signoff run signoff/gro_slice.toml --early $(PD)/gro_slice/4_place.odb -j $(THREADS) --out $(BUILD)/signoff/gro_slice.early
@@ -195,3 +199,4 @@ pictures: runs/gro_slice.place.png runs/gro_top.place.png
 check-cases: $(PD)/gro_slice/4_place.odb $(PD)/gro_slice/floorplan.json
 	bash tests/cases/flow/run.sh $(PD)/gro_slice
 	bash tests/cases/floorplan/run.sh $(PD)/gro_slice/floorplan.json
+	bash tests/cases/spef/run.sh

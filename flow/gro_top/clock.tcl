@@ -96,6 +96,180 @@ proc clock_pre_cts {} {
   if {[llength $::held_clock_pins] != 9} {
     error "clock: expected 9 slice and SRAM clock pins on clk"
   }
+  if {$::clock_columns} {
+    clock_split_columns
+  }
+}
+
+# The top's logic lies in two columns, west and east of the slices, and the slices take M1 to
+# M6, so that a horizontal clock wire between the columns can only pass through a channel. The
+# tree builder's estimate ignores that: a net from one column to the other across the middle of
+# a slice was estimated straight and routed by a channel (tree 8: 540-656 ps estimated, 551-879
+# ps after global route). Each column's sinks therefore hang from a buffer of their own at their
+# mouth of the middle channel, and the tree is built below those two buffers; only the wire
+# between them crosses, in the channel (a tree-only run: routed arrivals within 41 ps of the
+# estimate).
+#
+# Top tree 11 built that on placement 17 with layout 2's views. Its routed arrivals followed the
+# estimate (653-826 ps estimated, 681-864 ps after one global route, hold at FF -20.1 ps there), but
+# its setup after the tree was -163.0 ps at SS against -68.3 ps for tree 12 with the tree of one
+# root, mostly on inputs from m_axi_wready into the writer's realigner, and -169.6 ps after the
+# global route stage's setup repair. It is kept here, off, while the columns' balance is worked on.
+set clock_columns 0
+set column_buffer BUFx16f_ASAP7_75t_L
+proc clock_split_columns {} {
+  global column_buffer
+  set block [ord::get_db_block]
+  set clk [$block findNet clk]
+  set west_edge {}
+  set east_edge {}
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "gro_slice"} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$west_edge eq {} || [$box xMin] < $west_edge} {
+      set west_edge [$box xMin]
+    }
+    if {$east_edge eq {} || [$box xMax] > $east_edge} {
+      set east_edge [$box xMax]
+    }
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+  if {[llength $spans] != 4} {
+    error "clock: expected four slices, found [llength $spans]"
+  }
+  set spans [lsort -integer -index 0 $spans]
+  # the channel between the second and third slice from the south
+  set channel_y [expr {([lindex $spans 1 1] + [lindex $spans 2 0]) / 2}]
+  set ::clock_column_middle [expr {($west_edge + $east_edge) / 2}]
+  set west {}
+  set east {}
+  foreach iterm [$clk getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[lindex [clock_pin_center $iterm] 0] < $::clock_column_middle} {
+      lappend west $iterm
+    } else {
+      lappend east $iterm
+    }
+  }
+  set mouth(west) [expr {$west_edge - [clock_um 6.0]}]
+  set mouth(east) [expr {$east_edge + [clock_um 2.0]}]
+  foreach side {west east} {
+    set pins [set $side]
+    if {[llength $pins] == 0} {
+      error "clock: no sinks in the $side column"
+    }
+    set buffer [clock_make_buffer clkbuf_column_$side $column_buffer $mouth($side) [expr {$channel_y - [clock_um 0.6]}]]
+    set net [clock_make_net clk_column_$side]
+    foreach iterm $pins {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lassign [clock_buffer_pins $buffer] in out
+    $in connect $clk
+    $out connect $net
+    set ::clock_column_buffer($side) $buffer
+    puts [format "clock: %s column, %d sinks, buffer at %.1f %.1f" $side [llength $pins] \
+      [expr {$mouth($side) / 1000.0}] [expr {$channel_y / 1000.0}]]
+  }
+  detailed_placement
+}
+
+# the column whose buffer drives a net, through buffers, inverters and clock gates (their A or
+# CLK input)
+proc clock_column_of_net {net} {
+  set name [$net getName]
+  if {[info exists ::clock_column_cache($name)]} {
+    return $::clock_column_cache($name)
+  }
+  set column none
+  if {$name eq "clk_column_west"} {
+    set column west
+  } elseif {$name eq "clk_column_east"} {
+    set column east
+  } else {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver ne "NULL"} {
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" \
+          && [lsearch -exact {A CLK} [[$iterm getMTerm] getName]] >= 0} {
+          set column [clock_column_of_net [$iterm getNet]]
+          break
+        }
+      }
+    }
+  }
+  set ::clock_column_cache($name) $column
+  return $column
+}
+
+# mean arrival at the top's flops of each column
+proc clock_column_arrivals {} {
+  array unset ::clock_column_cache
+  set sum(west) 0.0
+  set sum(east) 0.0
+  set count(west) 0
+  set count(east) 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set dbpin [sta::sta_to_db_pin $pin]
+    if {[[[$dbpin getInst] getMaster] isBlock]} {
+      continue
+    }
+    set column [clock_column_of_net [$dbpin getNet]]
+    if {$column eq "none"} {
+      continue
+    }
+    set sum($column) [expr {$sum($column) + [get_property $pin arrival_max_rise]}]
+    incr count($column)
+  }
+  foreach side {west east} {
+    if {$count($side) == 0} {
+      error "clock: no flops traced to the $side column"
+    }
+  }
+  return [list [expr {$sum(west) / $count(west)}] [expr {$sum(east) / $count(east)}] $count(west) $count(east)]
+}
+
+# Each column's tree is balanced within itself by the tree builder; the earlier column takes
+# delay buffers ahead of its mouth buffer until the two means are within the tolerance.
+proc clock_balance_columns {} {
+  global balance_tolerance balance_max_buffers
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set last_gap 0
+  for {set step 0} {$step <= $balance_max_buffers} {incr step} {
+    lassign [clock_column_arrivals] west east nwest neast
+    set gap [expr {$west - $east}]
+    puts [format "clock: column balance %d: west %.1f ps (%d flops), east %.1f ps (%d flops), gap %.1f ps" \
+      $step $west $nwest $east $neast $gap]
+    if {abs($gap) <= $balance_tolerance || $step == $balance_max_buffers || ($step > 0 && $gap * $last_gap < 0)} {
+      break
+    }
+    set last_gap $gap
+    set side [expr {$gap > 0 ? "east" : "west"}]
+    set buffer $::clock_column_buffer($side)
+    lassign [clock_buffer_pins $buffer] in _
+    set net [$in getNet]
+    $in disconnect
+    set before [clock_make_net clk_column_delay_${side}_$step]
+    $in connect $before
+    lassign [$buffer getLocation] bx by
+    set inst [clock_make_buffer clkdelay_column_${side}_$step $::delay_buffer $bx $by]
+    lassign [clock_buffer_pins $inst] din dout
+    $din connect $net
+    $dout connect $before
+    estimate_parasitics -placement
+  }
+  detailed_placement
 }
 
 # a buffer of the tree whose input comes from the port through buffers alone is free of the
@@ -191,6 +365,9 @@ proc clock_post_cts {} {
   global slice_feed_buffer balance_tolerance balance_max_buffers
   set block [ord::get_db_block]
   set clk [$block findNet clk]
+  if {$::clock_columns} {
+    clock_balance_columns
+  }
 
   # Each SRAM takes a buffer of its own beside its clock pin, fed from the free buffer whose
   # output arrives closest to the top's mean flop arrival less the new buffer's delay, with

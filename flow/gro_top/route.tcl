@@ -8,3 +8,5 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 set grt_options {-allow_congestion}
 # the clock keeps its first routes through the second global route
 set grt_keep_clock_routes 1
+# hold repair reads the clock network's parasitics from the first route and the data nets' estimate
+set grt_hold_clock_routes 1

@@ -61,7 +61,16 @@ if {$grt_keep_clock_routes} {
 if {![info exists repair_design_options]} {
   set repair_design_options {}
 }
-estimate_parasitics -global_routing
+# A level may repair hold with the clock's parasitics from this route and the data nets' placement
+# estimate (see below); the route's parasitics are then written for each corner.
+if {![info exists grt_hold_clock_routes]} {
+  set grt_hold_clock_routes 0
+}
+if {$grt_hold_clock_routes} {
+  estimate_parasitics -global_routing -spef_file $out/grt_route.spef
+} else {
+  estimate_parasitics -global_routing
+}
 repair_design {*}$repair_design_options
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
 # the level's tighter budgets hold for setup repair alone
@@ -71,6 +80,52 @@ if {[info exists repair_constraints]} {
   set_propagated_clock [all_clocks]
   estimate_parasitics -global_routing
 }
+# Hold repair on the global route's parasitics re-routes each net it changes and ran for over two
+# hours at the top without ending (top global route 8). A level may instead repair hold with the
+# clock network's parasitics from the route, which set the skew, and the placement estimate of the
+# data nets, which is shorter than the route and so errs towards more hold buffers. Both come from
+# SPEF files, merged net by net, since reading one file drops the parasitics of every other net.
+proc grt_clock_network_nets {} {
+  set block [ord::get_db_block]
+  set todo [list [$block findNet clk]]
+  set seen [dict create]
+  while {[llength $todo] > 0} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [lsearch -exact {A CLK} [[$iterm getMTerm] getName]] < 0} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|ICG|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $seen]
+}
+if {$grt_hold_clock_routes} {
+  set names [grt_clock_network_nets]
+  set handle [open $out/grt_clock_nets.txt w]
+  puts $handle [join $names "\n"]
+  close $handle
+  puts "grt: [llength $names] clock network nets keep the route's parasitics for hold repair"
+  estimate_parasitics -placement -spef_file $out/grt_place.spef
+  foreach corner {ss ff} {
+    puts [exec python3 scripts/spef_merge.py $out/grt_place_$corner.spef $out/grt_route_$corner.spef \
+      $out/grt_clock_nets.txt $out/grt_hold_$corner.spef]
+    read_spef -corner $corner $out/grt_hold_$corner.spef
+  }
+}
 # one call of the hold repair stops short here, and a second one carries on
 for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
   repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 40 {*}$hold_options
@@ -79,7 +134,8 @@ detailed_placement
 
 # The second pass below keeps the clock's first routes, which no estimate after it reads, so the
 # stage's figures are taken here, on the first pass's routes and placement estimates for the
-# nets that repair changed.
+# nets that repair changed (with grt_hold_clock_routes, on the clock's routes and every data
+# net's placement estimate).
 if {$grt_keep_clock_routes} {
   set stage grt
   source flow/lib/report_stage.tcl

@@ -5,9 +5,12 @@ source flow/$level/clock.tcl
 source flow/$level/route.tcl
 set out $::env(OUT)
 
-# A route too long for one working session runs in parts. ROUTE_END_ITER ends a part after that
-# many search and repair passes and writes 6_2_route_part.odb, and ROUTE_RESUME=1 starts the next
-# part from it. The router keeps the wires that a part left and repairs their violations.
+# A route too long for one working session runs in parts. ROUTE_END_ITER=N ends a part after the
+# router's pass N (passes count from 0) and writes 6_2_route_part.odb, and ROUTE_RESUME=1 starts the
+# next part from it. On a database that holds wires the router's first three passes route only the
+# nets without wires and keep the others, and its later passes repair the markers as usual: a part
+# of ORFS's gcd on this machine, stopped after pass 1 with 9 markers, resumed to none with its wire
+# length unchanged.
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
 if {$resume} {
