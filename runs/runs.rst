@@ -524,6 +524,42 @@ without macros, fill or taps.
      - 0
      - 0 (router), pass (sign-off)
      - 7,971
+   * - top tree 11
+     - gro_top
+     - clock tree of placement 17 on layout 2's views, each column from a buffer at the middle channel
+     - -163.0
+     - -32,741
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,404
+   * - top tree 12
+     - gro_top
+     - clock tree of placement 17 on layout 2's views, tree 10's settings
+     - -68.3
+     - -7,225
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,292
+   * - top global route 9
+     - gro_top
+     - global route of tree 11, stopped in its hold repair
+     - -169.6 (after setup repair)
+     - n/a
+     - -21.2 (before hold repair)
+     - 0
+     - not run
+     - n/a
+   * - top global route 10
+     - gro_top
+     - global route of tree 12, hold repair on the clock's routes and the data nets' estimate
+     - -235.6 (data nets estimated)
+     - -73,206
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 10,697
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -548,6 +584,8 @@ The deciding runs have their own records:
 - slice layout 2: *Slice layout 2*
 - top route 2, top global routes 6 to 8, top placement 17 and top tree 10: *Top route 2 and the
   slices' track grid*
+- top trees 11 and 12 and top global routes 9 and 10: *Top trees 11 and 12 and global routes 9
+  and 10*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 17, and ``gro_slice.route.png`` from the

@@ -75,17 +75,18 @@ Other targets:
 
 Figures name the run that gave them; runs are listed in [runs/runs.rst](runs/runs.rst). "Slice
 sign-off 2" is the full `signoff run` on the final database of slice layout 2, whose figures
-stand in `runs/signoff.csv`. Top figures come from placement and the first tree with estimated
-parasitics. The SRAM views are typical only, so every path through an SRAM is an estimate.
+stand in `runs/signoff.csv`. Top figures come from placement and the tree, on estimated
+parasitics, and from the global route stage, on the router's parasitics unless marked. The SRAM
+views are typical only, so every path through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -57.8 ps after the tree (placement 17); -417.6 ps at global route after hold repair, **missed** | top tree 10, top global route 7 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -68.3 ps after the tree; -178.3 ps at global route after setup repair, -235.6 ps after hold repair with the data nets estimated, **missed** | top tree 12, top global route 10 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 6.3% after the tree | slice global route 3, top placement 16, top tree 8 |
+| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 6.3% at global route | slice global route 3, top placement 16, top global route 10 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 2 (`routing`), `flow/*/setup.tcl` |
@@ -105,26 +106,31 @@ layout report, a review row or a failing test.
 
 ## Open items
 
-- The top's tree misses setup by 57.8 ps at SS after repair (top tree 10, on placement 17). At
-  global route the hold repair meets hold at FF with chains of up to 35 buffers on paths that then
-  miss setup at SS by up to 417.6 ps (top global route 7, on tree 8). The register bank's clock
-  gates hang from a long wire across the slices, which is the likely cause. On tree 10 the global
-  route reads -219.3 ps before repair and -100.2 ps after setup repair, and its hold repair was
-  stopped with the session (top global route 8). The global route stage
-  keeps the clock's first routes through its second route, since the incremental route stopped
-  with GRT-0228.
+- The top misses setup at SS by 178.3 ps after the global route stage's setup repair (top global
+  route 10, on tree 12). Its worst paths start at `u_slice0`'s `reg_ack` and `reg_rdata`, which
+  cross 400 um to the register block and are used there in the same cycle (384 endpoints, down
+  to -245 ps). No tree or repair setting can meet them: the register block must capture each
+  slice's acknowledge and read data in flops first. The paths from egress bank 0's read data into
+  the writer's realigner come next (306 endpoints). A tree with each column hung from a buffer at
+  the middle channel's mouth (top tree 11) keeps the routed clock on its estimate but misses setup
+  by more after the tree, so it stays switched off.
+- Hold repair at the top's global route reads the clock network's parasitics from the route and
+  the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
+  repair on the route's parasitics had run for over two hours without ending.
 - The top has no detailed route, stream or sign-off run. Its detailed route needs about eight hours
   at eight threads (1.58 m of wire against 0.48 m for the slice), more than one working session,
-  so the route stage can now run in parts (`ROUTE_END_ITER`, `ROUTE_RESUME`). Resuming a part has
-  not been run yet. Top route 2 was stopped in its first iteration, and its start showed every
-  other slice's M6 pins half a track off. The floorplan now puts the slices at a pitch of 186.816
-  um, a multiple of the M4 and M6 pitches, and lays those tracks on the slices' pins.
+  so the route stage runs in parts (`ROUTE_END_ITER`, `ROUTE_RESUME`). A part of ORFS's gcd design,
+  stopped after the router's second pass, resumed to no violations with its wire length unchanged;
+  a resumed part of the top has not been run. Top route 2 was stopped in its first iteration, and
+  its start showed every other slice's M6 pins half a track off. The floorplan now puts the slices
+  at a pitch of 186.816 um, a multiple of the M4 and M6 pitches, and lays those tracks on the
+  slices' pins.
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/resize.tcl` and
   `flow/gro_slice/repair.tcl` among the prerequisites of the slice's databases, so a change to
-  either alone does not rebuild them. The top's databases were built on slice route 1's views,
-  whose LEF is the same as layout 2's and whose timing views are not.
+  either alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
+  views.
 - The resizer's repair cannot run on a routed database read in a new session (RSZ-0074 or a crash
   in the global router's callback), so the ECO stage only swaps cells for their SLVT twins.
 - The reset gate of the AXI valids stays on the long path from the core reset synchronizer,
