@@ -560,6 +560,33 @@ without macros, fill or taps.
      - 0
      - not run
      - 10,697
+   * - top route 3
+     - gro_top
+     - detailed route of global route 10, first pass only (a part)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 31,096 router markers after the first pass
+     - n/a
+   * - top tree 13
+     - gro_top
+     - clock tree of placement 17, SRAM clock sources chosen by measured arrival
+     - -54.8
+     - -4,361
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,248
+   * - top tree 14
+     - gro_top
+     - as tree 13, sources ranked by the square of distance, slices' feed first
+     - -81.7
+     - -5,674
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,268
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -584,8 +611,8 @@ The deciding runs have their own records:
 - slice layout 2: *Slice layout 2*
 - top route 2, top global routes 6 to 8, top placement 17 and top tree 10: *Top route 2 and the
   slices' track grid*
-- top trees 11 and 12 and top global routes 9 and 10: *Top trees 11 and 12 and global routes 9
-  and 10*
+- top trees 11 to 14, top global routes 9 and 10 and top route 3: *Top trees 11 to 14, global
+  routes 9 and 10 and top route 3*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 17, and ``gro_slice.route.png`` from the

@@ -1,5 +1,5 @@
-Top trees 11 and 12 and global routes 9 and 10
-===============================================
+Top trees 11 to 14, global routes 9 and 10 and top route 3
+===========================================================
 
 The top's databases up to top global route 8 were built on slice route 1's timing views. Slice
 layout 2 changed those views, so the top's tree was built again on placement 17 with layout 2's
@@ -113,3 +113,56 @@ slice's acknowledge and read data in flops before it uses them, which makes a sl
 access one cycle longer. The egress bank paths are the next group: in tree 12's estimate, bank 0's
 clock pin arrives at 591 ps at SS against a mean of 538 ps at the registers, from a buffer 209 um
 away.
+
+The SRAMs' clock
+----------------
+
+Each SRAM's clock buffer was fed from the free tree buffer of least cost, which counted the wire
+to the SRAM as 0.5 ps a micron. The wire's delay grows faster than that, so tree 12 left bank 0
+at 591 ps against a register mean of 538 ps. Trees 13 and 14 try the four sources of least cost,
+measure the pin's arrival with each, and keep the nearest. Tree 14 also ranks the sources by the
+square of the distance and attaches the slices' feed first. Both ran the tree stage on placement
+17 at four threads.
+
+============================================ ======== ======== ========
+figure                                       tree 12  tree 13  tree 14
+============================================ ======== ======== ========
+SRAM clock pins at SS (ps)                   500-591  522-585  539-551
+mean register arrival at SS (ps)             538      538      551
+setup WNS at SS after the tree (ps)          -68.3    -54.8    -81.7
+setup TNS at SS after the tree (ns)          -7.2     -4.4     -5.7
+hold buffers at the tree                     3,644    3,065    3,364
+============================================ ======== ======== ========
+
+Tree 13's selection is the flow's. Bank 0 still takes its clock from a buffer 209 um away, since
+no free buffer lies nearer, and arrives 47 ps after the mean.
+
+Top route 3
+-----------
+
+Top route 3 is the detailed route of top global route 10, run as a part that ends after the
+router's first pass (``ROUTE_END_ITER=0``), at ten threads. Pin access warned of no pin off its
+track. The pass took 1 hour 33 minutes and ended with 31,096 markers, against 37,924 at 90% of the
+same pass in top route 2::
+
+    [INFO DRT-0199]   Number of violations = 31096.
+    [INFO DRT-0267] cpu time = 14:28:23, elapsed time = 01:32:53, memory = 30616.66 (MB), peak = 34108.88 (MB)
+    Total wire length = 1446472 um.
+    Total number of vias = 855538.
+
+================================= =======
+marker type                       count
+================================= =======
+Lef58EolKeepOut                   10,000
+Recheck                           6,873
+Metal Spacing                     4,910
+Short                             4,474
+Lef58SpacingEndOfLine             2,141
+Lef58CutSpacingTable              1,719
+Cut Short                         262
+================================= =======
+
+The round count of end-of-line keep-out markers is likely the report's limit for one type. The part's database is kept, but the netlist
+under it has the setup misses above, so the route is a measure of the top's routing and not a
+route to finish. A second part that resumes it was started at eight threads near the end of the
+working session.

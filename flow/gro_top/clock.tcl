@@ -29,9 +29,10 @@ set hold_options {-allow_setup_violations}
 set slice_feed_buffer BUFx12_ASAP7_75t_L
 set delay_buffer BUFx4_ASAP7_75t_L
 set sram_clock_buffer BUFx12_ASAP7_75t_L
-# the SRAM buffer and its wire, and the cost of distance against arrival, in ps
+# the SRAM buffer and its wire, the cost of distance against arrival, in ps, and the sources tried
 set sram_buffer_delay 90.0
 set sram_ps_per_um 0.5
+set sram_trials 4
 # stop when the two sides are within half a delay buffer, in ps
 set balance_tolerance 13.0
 set balance_max_buffers 24
@@ -396,31 +397,51 @@ proc clock_post_cts {} {
     }
     lappend sram_pins $iterm
     lassign [clock_pin_center $iterm] px py
-    set best NULL
-    set best_cost 0
+    set ranked {}
     foreach candidate $candidates {
       lassign $candidate buffer arrival
       lassign [$buffer getLocation] lx ly
       set distance [expr {(abs($lx - $px) + abs($ly - $py)) / double([$block getDbUnitsPerMicron])}]
       set cost [expr {abs($arrival - $target) + $::sram_ps_per_um * $distance}]
-      if {$best eq "NULL" || $cost < $best_cost} {
-        set best $buffer
-        set best_cost $cost
-        set best_distance $distance
-        set best_arrival $arrival
-      }
+      lappend ranked [list $cost $buffer $arrival $distance]
     }
-    lassign [clock_buffer_pins $best] _ out
     set index [llength $sram_pins]
     set buffer [clock_make_buffer clkbuf_sram_$index $::sram_clock_buffer [expr {$px - [clock_um 4.0]}] $py]
     set net [clock_make_net clk_sram_$index]
     lassign [clock_buffer_pins $buffer] in bout
-    $in connect [$out getNet]
     $bout connect $net
     $iterm connect $net
-    puts [format "clock: %s from %s at %.1f ps, %.1f um away" [$inst getName] [[$out getNet] getName] \
-      $best_arrival $best_distance]
+
+    # The cost above counts wire linearly, and a buffer 209 um away left bank 0's pin 53 ps
+    # late (tree 12). The best few by cost are therefore tried, and the one whose measured pin
+    # arrival is nearest the registers' mean is kept (tree 13: -54.8 ps at SS after the tree,
+    # against -68.3 ps).
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set goal [expr {$target + $::sram_buffer_delay}]
+    set best NULL
+    foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::sram_trials - 1}]] {
+      lassign $entry cost source arrival distance
+      lassign [clock_buffer_pins $source] _ out
+      if {[$in getNet] ne "NULL"} {
+        $in disconnect
+      }
+      $in connect [$out getNet]
+      estimate_parasitics -placement
+      set reached [get_property $pin arrival_max_rise]
+      puts [format "clock: %s tried %s at %.1f ps, %.1f um away: pin at %.1f ps" [$inst getName] \
+        [[$out getNet] getName] $arrival $distance $reached]
+      if {$best eq "NULL" || abs($reached - $goal) < abs($best_reached - $goal)} {
+        set best $source
+        set best_reached $reached
+      }
+    }
+    lassign [clock_buffer_pins $best] _ out
+    $in disconnect
+    $in connect [$out getNet]
+    puts [format "clock: %s from %s, pin at %.1f ps against %.1f ps" [$inst getName] [[$out getNet] getName] \
+      $best_reached $goal]
   }
+  estimate_parasitics -placement
 
   # the slices' feed
   set north {}

@@ -83,7 +83,7 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -68.3 ps after the tree; -178.3 ps at global route after setup repair, -235.6 ps after hold repair with the data nets estimated, **missed** | top tree 12, top global route 10 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -54.8 ps after the tree (tree 13); -178.3 ps at global route after setup repair and -235.6 ps after hold repair with the data nets estimated (on tree 12), **missed** | top trees 12 and 13, top global route 10 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 6.3% at global route | slice global route 3, top placement 16, top global route 10 |
@@ -109,11 +109,19 @@ layout report, a review row or a failing test.
 - The top misses setup at SS by 178.3 ps after the global route stage's setup repair (top global
   route 10, on tree 12). Its worst paths start at `u_slice0`'s `reg_ack` and `reg_rdata`, which
   cross 400 um to the register block and are used there in the same cycle (384 endpoints, down
-  to -245 ps). No tree or repair setting can meet them: the register block must capture each
-  slice's acknowledge and read data in flops first. The paths from egress bank 0's read data into
-  the writer's realigner come next (306 endpoints). A tree with each column hung from a buffer at
-  the middle channel's mouth (top tree 11) keeps the routed clock on its estimate but misses setup
-  by more after the tree, so it stays switched off.
+  to -245 ps). No tree or repair setting can meet them. The paths from egress bank 0's read data
+  into the writer's realigner come next (306 endpoints). Bank 0's clock pin was 53 ps late in
+  tree 12; the tree now measures each SRAM's pin with its four likeliest sources (tree 13: 47 ps
+  late, setup -54.8 ps after the tree against -68.3 ps). A tree with each column hung from a
+  buffer at the middle channel's mouth (top tree 11) keeps the routed clock on its estimate but
+  misses setup by more after the tree, so it stays switched off.
+- Registering each slice's `reg_ack` and `reg_rdata` in the register block ends those paths in
+  flops and passes the bench and sign-off's function checks at both levels, but a slice operation
+  then takes four `clk` cycles, and a window command with both bits set on a slice macro takes 20
+  `pclk` cycles against the 16 that the Registers section of the interface document allows (16
+  before). That change is therefore not on main. Meeting both needs a sequencer that issues the
+  next slice request before the previous answer returns, or a register block placed nearer the
+  slices' pins.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
@@ -121,7 +129,9 @@ layout report, a review row or a failing test.
   at eight threads (1.58 m of wire against 0.48 m for the slice), more than one working session,
   so the route stage runs in parts (`ROUTE_END_ITER`, `ROUTE_RESUME`). A part of ORFS's gcd design,
   stopped after the router's second pass, resumed to no violations with its wire length unchanged;
-  a resumed part of the top has not been run. Top route 2 was stopped in its first iteration, and
+  a resumed part of the top has not ended yet. Top route 3, the first pass of top global route 10,
+  took 1 hour 33 minutes at ten threads and 34.1 GB and left 31,096 markers, with every pin on its
+  track. Its netlist misses setup as above, so it measures the route rather than being finished. Top route 2 was stopped in its first iteration, and
   its start showed every other slice's M6 pins half a track off. The floorplan now puts the slices
   at a pitch of 186.816 um, a multiple of the M4 and M6 pitches, and lays those tracks on the
   slices' pins.
