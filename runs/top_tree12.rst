@@ -164,5 +164,13 @@ Cut Short                         262
 
 The round count of end-of-line keep-out markers is likely the report's limit for one type. The part's database is kept, but the netlist
 under it has the setup misses above, so the route is a measure of the top's routing and not a
-route to finish. A second part that resumes it was started at eight threads near the end of the
-working session.
+route to finish. A second part that resumes it (``ROUTE_RESUME=1``) stopped as its first pass began, after pin
+access had been run again on the routed database::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [ERROR DRT-1231] Pin u_regs.laddr\[587\]$_DFF_P_/SI does not have access point
+
+A copy of the stage that skipped pin access (``-no_pin_access``) stopped at the same pin. Whether
+the pin is blocked by the first part's wires, or the database keeps no access points for the
+router to reuse, was not found out. Until a resumed part runs, the top's detailed route must run
+whole, which at this pass's pace is longer than a working session.

@@ -10,7 +10,8 @@ set out $::env(OUT)
 # next part from it. On a database that holds wires the router's first three passes route only the
 # nets without wires and keep the others, and its later passes repair the markers as usual: a part
 # of ORFS's gcd on this machine, stopped after pass 1 with 9 markers, resumed to none with its wire
-# length unchanged.
+# length unchanged. At the top a resumed part stopped with DRT-1231 on a pin without an access
+# point (top route 3).
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
 if {$resume} {

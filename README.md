@@ -129,7 +129,9 @@ layout report, a review row or a failing test.
   at eight threads (1.58 m of wire against 0.48 m for the slice), more than one working session,
   so the route stage runs in parts (`ROUTE_END_ITER`, `ROUTE_RESUME`). A part of ORFS's gcd design,
   stopped after the router's second pass, resumed to no violations with its wire length unchanged;
-  a resumed part of the top has not ended yet. Top route 3, the first pass of top global route 10,
+  a resumed part of the top stopped as its first pass began, with DRT-1231 (no access point for
+  `u_regs.laddr[587]$_DFF_P_/SI`), both with pin access run again and with it skipped
+  (`-no_pin_access`), so the top's route cannot yet be split across sessions. Top route 3, the first pass of top global route 10,
   took 1 hour 33 minutes at ten threads and 34.1 GB and left 31,096 markers, with every pin on its
   track. Its netlist misses setup as above, so it measures the route rather than being finished. Top route 2 was stopped in its first iteration, and
   its start showed every other slice's M6 pins half a track off. The floorplan now puts the slices
