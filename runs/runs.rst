@@ -587,6 +587,15 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,268
+   * - top global route 11
+     - gro_top
+     - global route of tree 13, stopped in its setup repair by the session's end
+     - -261.8 (before repair)
+     - -31,151
+     - n/a
+     - 0
+     - not run
+     - n/a
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run

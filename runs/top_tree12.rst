@@ -135,7 +135,10 @@ hold buffers at the tree                     3,644    3,065    3,364
 ============================================ ======== ======== ========
 
 Tree 13's selection is the flow's. Bank 0 still takes its clock from a buffer 209 um away, since
-no free buffer lies nearer, and arrives 47 ps after the mean.
+no free buffer lies nearer, and arrives 47 ps after the mean. Top global route 11 took tree 13
+into the global route stage at the end of the working session. Its first route read -261.8 ps at
+SS on 860 endpoints before repair (global route 10: -210.8 ps on 1,259), led by
+``u_regs.reg_req[3]``, and the session ended during its setup repair.
 
 Top route 3
 -----------
