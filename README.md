@@ -119,7 +119,7 @@ layout report, a review row or a failing test.
   flops and passes the bench and sign-off's function checks at both levels, but a slice operation
   then takes four `clk` cycles, and a window command with both bits set on a slice macro takes 20
   `pclk` cycles against the 16 that the Registers section of the interface document allows (16
-  before). That change is therefore not on main. Meeting both needs a sequencer that issues the
+  before). That change is therefore not taken. Meeting both needs a sequencer that issues the
   next slice request before the previous answer returns, or a register block placed nearer the
   slices' pins.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
