@@ -596,6 +596,15 @@ without macros, fill or taps.
      - 0
      - not run
      - n/a
+   * - top route 4
+     - gro_top
+     - top route 3's part resumed with 3,204 nets' wires removed, stopped in its second pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 27,075 router markers after the resumed first pass
+     - n/a
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -622,6 +631,7 @@ The deciding runs have their own records:
   slices' track grid*
 - top trees 11 to 14, top global routes 9 and 10 and top route 3: *Top trees 11 to 14, global
   routes 9 and 10 and top route 3*
+- top route 4: *Top route 4, a resumed part*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 17, and ``gro_slice.route.png`` from the

@@ -7,15 +7,92 @@ set out $::env(OUT)
 
 # A route too long for one working session runs in parts. ROUTE_END_ITER=N ends a part after the
 # router's pass N (passes count from 0) and writes 6_2_route_part.odb, and ROUTE_RESUME=1 starts the
-# next part from it. On a database that holds wires the router's first three passes route only the
-# nets without wires and keep the others, and its later passes repair the markers as usual: a part
-# of ORFS's gcd on this machine, stopped after pass 1 with 9 markers, resumed to none with its wire
-# length unchanged. At the top a resumed part stopped with DRT-1231 on a pin without an access
-# point (top route 3).
+# next part from it. On a database that holds wires the router's first three passes work
+# incrementally and keep the wires they find, and its later passes repair the markers as usual: a
+# part of ORFS's gcd on this machine, stopped after pass 1 with 9 markers, resumed to none with its
+# wire length unchanged. Note that a resumed part pays for a whole pass again before it repairs
+# anything: top route 4, resumed after top route 3's first pass, took 1 h 21 min at twelve threads
+# for its first pass (31,096 markers to 27,075), and its second had changed the count by 1% when
+# it was stopped a fifth of the way through.
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
 if {$resume} {
   read_db $out/6_2_route_part.odb
+
+  # A resumed router looks for a pin only among the access points inside the worker that holds
+  # the wire's end, and a wire from the last part can end on a pin's M2 shape one gcell away from
+  # them. That stopped the first resumed part of top route 3 with DRT-1231, so such nets lose
+  # their wires here and are routed again from their guides.
+  set block [ord::get_db_block]
+  set grid [[$block getGCellGrid] getGridX]
+  set gcell [expr {[lindex $grid 1] - [lindex $grid 0]}]
+  set stripped 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+
+    # upper pin shapes, each with the gcells of its pin's preferred access points
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      set transform [[$iterm getInst] getTransform]
+      set cells {}
+      foreach ap [$iterm getPrefAccessPoints] {
+        set point [odb::new_Point {*}[$ap getPoint]]
+        $transform apply $point
+        lappend cells [expr {[$point x] / $gcell}],[expr {[$point y] / $gcell}]
+      }
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          set layer [$box getTechLayer]
+          if {$layer eq "NULL" || [$layer getRoutingLevel] < 2} {
+            continue
+          }
+          set lower [odb::new_Point [$box xMin] [$box yMin]]
+          set upper [odb::new_Point [$box xMax] [$box yMax]]
+          $transform apply $lower
+          $transform apply $upper
+          lappend shapes [list [$layer getName] \
+            [expr {min([$lower x], [$upper x])}] [expr {min([$lower y], [$upper y])}] \
+            [expr {max([$lower x], [$upper x])}] [expr {max([$lower y], [$upper y])}] $cells]
+        }
+      }
+    }
+    if {$shapes eq {}} {
+      continue
+    }
+
+    # wire points on those shapes
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set strip 0
+    while {!$strip} {
+      set op [$decoder next]
+      if {$op == $odb::dbWireDecoder_END_DECODE} {
+        break
+      }
+      if {$op != $odb::dbWireDecoder_POINT && $op != $odb::dbWireDecoder_POINT_EXT} {
+        continue
+      }
+      lassign [$decoder getPoint] x y
+      set layer [[$decoder getLayer] getName]
+      set cell [expr {$x / $gcell}],[expr {$y / $gcell}]
+      foreach shape $shapes {
+        lassign $shape name x0 y0 x1 y1 cells
+        if {$name eq $layer && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1
+            && $cells ne {} && $cell ni $cells} {
+          set strip 1
+          break
+        }
+      }
+    }
+    if {$strip} {
+      odb::dbWire_destroy $wire
+      incr stripped
+    }
+  }
+  puts "wires removed before the resumed route: $stripped"
 } else {
   read_db $out/6_1_grt.odb
 }
