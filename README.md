@@ -126,17 +126,18 @@ layout report, a review row or a failing test.
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
 - The top has no detailed route, stream or sign-off run. Its detailed route needs about eight hours
-  at eight threads (1.58 m of wire against 0.48 m for the slice), more than one working session,
-  so the route stage runs in parts (`ROUTE_END_ITER`, `ROUTE_RESUME`). A part of ORFS's gcd design,
-  stopped after the router's second pass, resumed to no violations with its wire length unchanged;
-  a resumed part of the top stopped as its first pass began, with DRT-1231 (no access point for
-  `u_regs.laddr[587]$_DFF_P_/SI`), both with pin access run again and with it skipped
-  (`-no_pin_access`), so the top's route cannot yet be split across sessions. Top route 3, the first pass of top global route 10,
-  took 1 hour 33 minutes at ten threads and 34.1 GB and left 31,096 markers, with every pin on its
-  track. Its netlist misses setup as above, so it measures the route rather than being finished. Top route 2 was stopped in its first iteration, and
-  its start showed every other slice's M6 pins half a track off. The floorplan now puts the slices
-  at a pitch of 186.816 um, a multiple of the M4 and M6 pitches, and lays those tracks on the
-  slices' pins.
+  at eight threads (1.58 m of wire against 0.48 m for the slice), about as long as a working
+  session. The route stage can stop after a given pass and resume (`ROUTE_END_ITER`,
+  `ROUTE_RESUME`), and on resuming it removes the wires that end on a pin's M2 shape in another
+  gcell than the pin's preferred access points, which had stopped the first resumed part with DRT-1231. But
+  the router runs its first three passes on a routed database incrementally, and at the top the
+  first of them cost as much as a pass from the guides (top route 4: 1 h 21 min at twelve threads,
+  31,096 markers to 27,075), so a resumed part gains little. The top's route is therefore run in
+  one piece. Top route 3, the first pass of top global route 10, took 1 hour 33 minutes at ten
+  threads and 34.1 GB and left 31,096 markers, with every pin on its track. Top route 2 was stopped
+  in its first iteration, and its start showed every other slice's M6 pins half a track off. The
+  floorplan now puts the slices at a pitch of 186.816 um, a multiple of the M4 and M6 pitches, and
+  lays those tracks on the slices' pins.
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/resize.tcl` and
