@@ -122,6 +122,7 @@ module gro_regs (
   logic [31:0]  op_wdata;
   logic [3:0]   op_ack;
   logic         op_done;
+  logic [3:0][31:0] op_rdata;
   logic         bist_start;
   logic         bist_busy;
   logic         bist_done;
@@ -179,7 +180,7 @@ module gro_regs (
     .op_wdata       (op_wdata),
     .op_ack         (op_ack),
     .op_done        (op_done),
-    .reg_rdata      (reg_rdata),
+    .op_rdata       (op_rdata),
     .bist_start     (bist_start),
     .bist_busy      (bist_busy),
     .bist_done      (bist_done),
@@ -207,11 +208,13 @@ module gro_regs (
     .op_wdata  (op_wdata),
     .op_ack    (op_ack),
     .op_done   (op_done),
+    .op_rdata  (op_rdata),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
     .reg_addr  (reg_addr),
     .reg_wdata (reg_wdata),
-    .reg_ack   (reg_ack)
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
   );
 
   // bist and window of the top macros

@@ -40,7 +40,7 @@ module gro_regs_bank (
   output logic [31:0]       op_wdata,
   input  logic [3:0]        op_ack,
   input  logic              op_done,
-  input  logic [3:0][31:0]  reg_rdata,
+  input  logic [3:0][31:0]  op_rdata,
   output logic              bist_start,
   input  logic              bist_busy,
   input  logic              bist_done,
@@ -225,7 +225,7 @@ module gro_regs_bank (
   logic [31:0] slice_merged;
   logic        sctrl_refused;
 
-  assign slice_rdata = reg_rdata[slice];
+  assign slice_rdata = op_rdata[slice];
   assign slice_merged = merge(merge_base, wdata, strb);
   assign sctrl_refused = (offset == S_SCTRL)
                          && (((slice_merged[0] || slice_merged[1] != merge_base[1]) && !idle)
@@ -597,10 +597,10 @@ module gro_regs_bank (
         slice_fail[k] <= 1'b0;
         slice_fail_mask[3 * k +: 3] <= '0;
       end else if (state == WAIT && seq == SEQ_STATUS && op_ack[k]) begin
-        slice_busy[k] <= reg_rdata[k][0];
-        slice_done[k] <= reg_rdata[k][1];
-        slice_fail[k] <= reg_rdata[k][2];
-        slice_fail_mask[3 * k +: 3] <= reg_rdata[k][5:3];
+        slice_busy[k] <= op_rdata[k][0];
+        slice_done[k] <= op_rdata[k][1];
+        slice_fail[k] <= op_rdata[k][2];
+        slice_fail_mask[3 * k +: 3] <= op_rdata[k][5:3];
       end
     end
   end
@@ -841,7 +841,7 @@ module gro_regs_bank (
       if (host_load) begin
         data <= value;
       end else if (slice_load) begin
-        data <= reg_rdata[window_slice];
+        data <= op_rdata[window_slice];
       end else begin
         data <= access_word[32 * i +: 32];
       end

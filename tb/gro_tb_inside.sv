@@ -44,14 +44,16 @@ module gro_tb_egress_pick (
     int winner;
     int winners;
     int ties;
-    if (!started || !reset_was) begin
+    // The core reset is asserted asynchronously, so it can fall after one sample and clear the
+    // counts at the next edge. A cycle that ends with rst_n low is therefore not judged either.
+    if (!started || !reset_was || !rst_n) begin
       // the registers leave reset at the edge after a cycle with rst_n low
       for (int q = 0; q < 4; q++)
         held[q] = 0;
       fresh = '0;
       for (int b = 0; b < 4; b++)
         last_winner[b] = -1;
-      if (started && commit_count != '0)
+      if (started && !reset_was && commit_count != '0)
         gro_tb.fail($sformatf("egress pick: commit counts %h after reset", commit_count));
     end else begin
       for (int q = 0; q < 4; q++) begin

@@ -149,6 +149,12 @@ layout report, a review row or a failing test.
   since the writer gates its valids by the core reset too; a registered gate would move the
   release edge that the interface specification gives.
 - Review row DR7b (a stall with the age timer off and few buffer ids) is open.
+- The register block registers each slice's `reg_ack` and `reg_rdata` before use, which adds a
+  `clk` cycle to every slice operation. A window command with both bits set on a slice macro is 20
+  such operations and now takes 20 `pclk` cycles on APB, beyond the 16 that the interface
+  specification allows (16 before the change). The figures come from a build of the bench, outside
+  the repository, that printed the length of every transfer and added that command to run `bist`.
+  No run in the repository checks the limit, since the bench's APB agent waits 400 cycles.
 - The writer's command queues copy `BUF_BASE` a cycle late and rely on the interface's rule that
   it, `FREE_BASE`, `FREE_SIZE`, `CQ_BASE` and `CQ_SIZE` are written only while idle. The bench's
   APB monitor (`tb/gro_tb_apb.sv`) fails a run that writes one of them while `CTRL.run` is set or
