@@ -274,6 +274,10 @@ module gro_tb;
   endfunction
 
   task automatic finish();
+    if (u_apb.longest > 0)
+      $display("apb: longest transfer %0d pclk cycles, %s 0x%03x", u_apb.longest,
+               u_apb.longest_write ? "write" : "read", u_apb.longest_addr);
+    $display("FIGURE apb_longest_pclk_cycles %0d", u_apb.longest);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -963,6 +967,24 @@ module gro_tb;
       u_apb.read(R_WIN_DATA + 12'(4 * w), data[32 * w +: 32]);
   endtask
 
+  // WIN_CMD with both bits set writes the row and reads it straight back, so every word returns the
+  // data written within the macro's width and 0 above it.
+  task automatic window_write_read(input int macro, input int address, input logic [255:0] data,
+                                   input logic [255:0] mask);
+    logic [255:0] seen;
+    u_apb.write(R_WIN_SEL, macro);
+    u_apb.write(R_WIN_ADDR, address);
+    for (int w = 0; w < 8; w++)
+      u_apb.write(R_WIN_DATA + 12'(4 * w), data[32 * w +: 32]);
+    u_apb.write(R_WIN_CMD, 32'h3);
+    $display("bist: WIN_CMD write and read on macro %0d took %0d pclk cycles", macro, u_apb.last_cycles);
+    for (int w = 0; w < 8; w++)
+      u_apb.read(R_WIN_DATA + 12'(4 * w), seen[32 * w +: 32]);
+    if (seen != (data & mask))
+      fail($sformatf("window write and read of macro %0d word %0d reads %h, wrote %h", macro, address, seen,
+                     data & mask));
+  endtask
+
   // Beat n of slice q's ring sits in bank n mod 4 at row 64q + (n mod 256) / 4. The last eight beats
   // of each ring are read back, because the last write into a bank's write buffer is the one most
   // likely to be left behind there.
@@ -1077,6 +1099,7 @@ module gro_tb;
       window_read(macros[i], addresses[i], seen);
       if ((seen & mask) != (data & mask))
         fail($sformatf("window macro %0d word %0d reads %h, wrote %h", macros[i], addresses[i], seen & mask, data & mask));
+      window_write_read(macros[i], (addresses[i] + 2) % 64, {data[127:0], data[255:128]} ^ 256'h3C, mask);
     end
     // The window writes a live-looking context for the flow left open before the test, so a valid
     // bit that leaving the window fails to clear shows up as a merge into buffer 7.

@@ -150,6 +150,42 @@ module gro_tb_apb (
     end
   end
 
+  // Transfer length, counted in rising pclk edges from the first that samples psel high to the one
+  // that completes the transfer, both included. pready is taken from the falling-edge sample, since
+  // it changes just after the rising edge that the count runs on.
+  localparam int TRANSFER_LIMIT = 16;
+  int          transfer_cycles = 0;
+  int          last_cycles = 0;
+  int          longest = 0;
+  logic [11:0] longest_addr = '0;
+  bit          longest_write = 0;
+  logic        pready_seen = 1'b0;
+
+  always @(negedge pclk) begin
+    #0.6;
+    pready_seen = pready;
+  end
+
+  always @(posedge pclk) begin
+    if (!presetn || !psel) begin
+      transfer_cycles = 0;
+    end else begin
+      transfer_cycles++;
+      if (transfer_cycles == TRANSFER_LIMIT + 1)
+        gro_tb.fail($sformatf("APB %s 0x%03x not complete within %0d pclk cycles", pwrite ? "write" : "read",
+                              paddr, TRANSFER_LIMIT));
+      if (penable && pready_seen) begin
+        last_cycles = transfer_cycles;
+        if (transfer_cycles > longest) begin
+          longest = transfer_cycles;
+          longest_addr = paddr;
+          longest_write = pwrite;
+        end
+        transfer_cycles = 0;
+      end
+    end
+  end
+
   // transfers that must complete without an error
   task automatic write(input logic [11:0] addr, input logic [31:0] data);
     logic [31:0] rdata;
