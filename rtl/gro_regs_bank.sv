@@ -96,7 +96,8 @@ module gro_regs_bank (
     WAIT,
     CHECK,
     ACCESS,
-    FINISH
+    FINISH,
+    STREAM
   } state_t;
 
   typedef enum logic [2:0] {
@@ -130,7 +131,6 @@ module gro_regs_bank (
   state_t      state;
   sequence_t   seq;
   logic [4:0]  step;
-  logic [4:0]  inflight;
   logic        inflight_last;
   logic        last_step;
   logic [4:0]  next_step;
@@ -439,10 +439,54 @@ module gro_regs_bank (
     table_data <= table_rdata;
   end
 
-  // request engine, which issues the next slice operation in the cycle the last acknowledge arrives
+  // The operations of a window access to a slice macro are streamed, one every second cycle, so
+  // the slice sees each request pulse as a new access. They are retired in order by the registered
+  // acknowledge, and the first data word after the read command waits a third cycle because the
+  // slice loads its window data two cycles after that command.
+  logic            stream_issue;
+  logic            retire;
+  logic [1:0]      gap;
+  logic [1:0]      open_count;
+  logic [1:0][4:0] open_step;
+
+  assign retire = (state == STREAM) && op_ack[window_slice];
+  assign stream_issue = (state == STREAM) && !inflight_last && (gap == 2'd0)
+                        && (open_count != 2'd2 || retire);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gap <= '0;
+      open_count <= '0;
+    end else begin
+      if (stream_issue) begin
+        gap <= (step == W_READ) ? 2'd2 : 2'd1;
+      end else if (gap != 2'd0) begin
+        gap <= gap - 2'd1;
+      end
+      if (stream_issue && !retire) begin
+        open_count <= open_count + 2'd1;
+      end else if (retire && !stream_issue) begin
+        open_count <= open_count - 2'd1;
+      end
+    end
+  end
+
+  // open steps, oldest first
+  always_ff @(posedge clk) begin
+    if (retire) begin
+      open_step[0] <= open_step[1];
+    end
+    if (stream_issue) begin
+      open_step[open_count - 2'(retire)] <= step;
+    end
+  end
+
+  // request engine, which otherwise issues the next slice operation in the cycle the last
+  // acknowledge arrives
   logic leaving_window;
 
-  assign op_issue = (state == ISSUE) || (state == WAIT && op_done && !inflight_last && seq != SEQ_MERGE);
+  assign op_issue = (state == ISSUE) || stream_issue
+                    || (state == WAIT && op_done && !inflight_last && seq != SEQ_MERGE);
   assign leaving_window = (seq == SEQ_TEST) && !test_command[1] && window_enable;
 
   always_ff @(posedge clk) begin
@@ -450,7 +494,6 @@ module gro_regs_bank (
       state <= IDLE;
       seq <= SEQ_NONE;
       step <= '0;
-      inflight <= '0;
       inflight_last <= 1'b0;
       done <= 1'b0;
       error <= 1'b0;
@@ -465,13 +508,13 @@ module gro_regs_bank (
       cache_clear <= bist_busy_fall;
       if (op_issue) begin
         step <= next_step;
-        inflight <= step;
         inflight_last <= last_step;
       end
       case (state)
         IDLE: begin
           if (start_delayed) begin
             step <= '0;
+            inflight_last <= 1'b0;
             error <= 1'b0;
             seq <= SEQ_NONE;
             state <= LOCAL;
@@ -502,7 +545,7 @@ module gro_regs_bank (
                 access_start <= 1'b1;
               end else begin
                 seq <= SEQ_WINDOW;
-                state <= ISSUE;
+                state <= STREAM;
               end
             end else if (run_refused) begin
               error <= 1'b1;
@@ -552,6 +595,12 @@ module gro_regs_bank (
             done <= 1'b1;
           end
         end
+        STREAM: begin
+          if (inflight_last && open_count == 2'd1 && retire) begin
+            state <= IDLE;
+            done <= 1'b1;
+          end
+        end
         default: begin
           state <= IDLE;
           done <= 1'b1;
@@ -570,7 +619,7 @@ module gro_regs_bank (
   always_ff @(posedge clk) begin
     if (state == IDLE && start_delayed) begin
       rdata <= laddr_region ? table_data : local_data;
-    end else if (state == LOCAL || state == CHECK || state == ACCESS) begin
+    end else if (state == LOCAL || state == CHECK || state == ACCESS || state == STREAM) begin
       if (write) begin
         rdata <= 32'd0;
       end
@@ -817,8 +866,8 @@ module gro_regs_bank (
   logic [255:0] access_word;
 
   assign access_capture = (state == ACCESS) && access_done && access_read;
-  assign slice_capture = (state == WAIT) && op_done && (seq == SEQ_WINDOW) && (inflight >= W_DATA_IN);
-  assign slice_word = inflight[2:0] - 3'd4;
+  assign slice_capture = retire && (open_step[0] >= W_DATA_IN);
+  assign slice_word = open_step[0][2:0] - 3'd4;
   assign access_word = {128'd0, access_rdata};
 
   for (genvar i = 0; i < 8; i++) begin : g_window

@@ -17,42 +17,47 @@ module gro_regs_slices (
   input  logic [3:0][31:0] reg_rdata
 );
 
-  logic [3:0]  pending;
-  logic [3:0]  ack;
-  logic        write;
-  logic [7:0]  addr;
-  logic [31:0] wdata;
+  logic [3:0][1:0] outstanding;
+  logic [3:0]      ack;
+  logic [3:0]      empty_next;
+  logic            write;
+  logic [7:0]      addr;
+  logic [31:0]     wdata;
 
   // The slice pins are far from this block, so their answer is registered before any logic uses
-  // it. This costs a cycle on every slice operation, and op_rdata stays aligned with op_ack.
+  // it, with no reset gate in front of the acknowledge flops. An acknowledge is only taken while
+  // its slice has a request open, and every count is cleared by the reset.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      ack <= '0;
-    end else begin
-      ack <= reg_ack;
-    end
-  end
-
-  always_ff @(posedge clk) begin
+    ack <= reg_ack;
     op_rdata <= reg_rdata;
   end
 
-  // one request pulse to each selected slice, then wait for every acknowledge
+  // A request pulse to each selected slice. A window sequence issues the next pulse before the
+  // last one is acknowledged, so each slice counts its open requests (two at most).
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pending <= '0;
       reg_req <= '0;
-    end else if (op_issue) begin
-      pending <= op_slices;
-      reg_req <= op_slices;
     end else begin
-      pending <= pending & ~ack;
-      reg_req <= '0;
+      reg_req <= op_issue ? op_slices : 4'd0;
     end
   end
 
-  assign op_ack = pending & ack;
-  assign op_done = (pending != '0) && ((pending & ~ack) == '0);
+  for (genvar k = 0; k < 4; k++) begin : g_count
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        outstanding[k] <= '0;
+      end else if (op_issue && op_slices[k] && !op_ack[k]) begin
+        outstanding[k] <= outstanding[k] + 2'd1;
+      end else if (op_ack[k] && !(op_issue && op_slices[k])) begin
+        outstanding[k] <= outstanding[k] - 2'd1;
+      end
+    end
+
+    assign op_ack[k] = ack[k] && (outstanding[k] != 2'd0);
+    assign empty_next[k] = (outstanding[k] == 2'd0) || (outstanding[k] == 2'd1 && ack[k]);
+  end
+
+  assign op_done = (outstanding != '0) && (empty_next == 4'hF);
 
   // one set of request flops drives all four ports
   always_ff @(posedge clk) begin
