@@ -630,8 +630,11 @@ The APB slave starts a transfer on ``apb_psel`` alone and completes it when ``ap
 within 16 ``pclk`` cycles. The ``clk`` side registers the read data of a local register before it
 acts on a request, which adds one ``clk`` cycle to every access and can add one wait cycle to the
 transfer. The acknowledge and read data of every slice are registered at the top before they are
-used, so each operation on a slice register takes four ``clk`` cycles from the request to the next
-request. Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored.
+used, so a single operation on a slice register takes four ``clk`` cycles from one request to the
+next. The slice operations of a window command on a slice macro (20 with both command bits set) are
+instead issued every second ``clk`` cycle without waiting for their acknowledges, with one more
+cycle after the read command, and the transfer completes once the last of them is acknowledged.
+Addresses are byte addresses of 32-bit words, and ``apb_paddr[1:0]`` is ignored.
 ``apb_pstrb`` enables the bytes of a write, also for W1S and W1C fields. Reserved addresses and
 fields read 0 and ignore writes without an error. Every register below is in ``clk`` behind the
 request and acknowledge handshake.

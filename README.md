@@ -115,13 +115,6 @@ layout report, a review row or a failing test.
   late, setup -54.8 ps after the tree against -68.3 ps). A tree with each column hung from a
   buffer at the middle channel's mouth (top tree 11) keeps the routed clock on its estimate but
   misses setup by more after the tree, so it stays switched off.
-- Registering each slice's `reg_ack` and `reg_rdata` in the register block ends those paths in
-  flops and passes the bench and sign-off's function checks at both levels, but a slice operation
-  then takes four `clk` cycles, and a window command with both bits set on a slice macro takes 20
-  `pclk` cycles against the 16 that the Registers section of the interface document allows (16
-  before). That change is therefore not taken. Meeting both needs a sequencer that issues the
-  next slice request before the previous answer returns, or a register block placed nearer the
-  slices' pins.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
@@ -149,12 +142,20 @@ layout report, a review row or a failing test.
   since the writer gates its valids by the core reset too; a registered gate would move the
   release edge that the interface specification gives.
 - Review row DR7b (a stall with the age timer off and few buffer ids) is open.
-- The register block registers each slice's `reg_ack` and `reg_rdata` before use, which adds a
-  `clk` cycle to every slice operation. A window command with both bits set on a slice macro is 20
-  such operations and now takes 20 `pclk` cycles on APB, beyond the 16 that the interface
-  specification allows (16 before the change). The figures come from a build of the bench, outside
-  the repository, that printed the length of every transfer and added that command to run `bist`.
-  No run in the repository checks the limit, since the bench's APB agent waits 400 cycles.
+- The register block registers each slice's `reg_ack` and `reg_rdata` with no gate in front of
+  those flops, which adds a `clk` cycle to every slice operation. It issues the 20 slice operations
+  of a window command with both bits set on a slice macro one every second `clk` cycle and retires
+  them in order as their acknowledges arrive. That command takes 13 `pclk` cycles on APB in bench
+  run `bist` (window macros 12 and 16), against the 16 that the Registers section of the interface
+  specification allows. It took 20 with one operation at a time and 16 before the answers were
+  registered. The bench's APB monitor, which sign-off's bench uses too, fails a run on any transfer
+  longer than 16 `pclk` cycles, and the longest transfer of every other run is 7 or 8 cycles. The
+  top's timing has not been run on this RTL, so the setup figures in the first item still come
+  from the netlist that used the slice answers in the same cycle.
+- The Slice ports section of the interface specification still gives one register request at a
+  time, with `reg_ack` falling before the next request. The window sequence keeps neither. It
+  relies on `gro_slice_regs` serving a request pulse every second cycle as a separate access, and
+  reads the first window data word three cycles after the read command.
 - The writer's command queues copy `BUF_BASE` a cycle late and rely on the interface's rule that
   it, `FREE_BASE`, `FREE_SIZE`, `CQ_BASE` and `CQ_SIZE` are written only while idle. The bench's
   APB monitor (`tb/gro_tb_apb.sv`) fails a run that writes one of them while `CTRL.run` is set or
