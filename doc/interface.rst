@@ -404,12 +404,15 @@ Every port is in ``clk``, and every data port is registered inside the slice in 
      - in
      - 1, 1, 8, 32
      - west
-     - register request, ``reg_req`` high for one cycle, one request at a time
+     - register request, ``reg_req`` high for one cycle and at least one cycle low between two
+       requests (a request held high counts once), the other fields valid with the pulse
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 32
      - west
-     - answer, ``reg_rdata`` valid with ``reg_ack``, which falls before the next request
+     - answer, ``reg_ack`` high for one cycle exactly two cycles after its request pulse, with
+       ``reg_rdata``. A request that reads the window data must come at least three cycles after
+       the request of a window read command.
    * - ``drain``
      - in
      - 1

@@ -122,8 +122,8 @@ layout report, a review row or a failing test.
   at eight threads (1.58 m of wire against 0.48 m for the slice), about as long as a working
   session. The route stage can stop after a given pass and resume (`ROUTE_END_ITER`,
   `ROUTE_RESUME`), and on resuming it removes the wires that end on a pin's M2 shape in another
-  gcell than the pin's preferred access points, which had stopped the first resumed part with DRT-1231. But
-  the router runs its first three passes on a routed database incrementally, and at the top the
+  gcell than the pin's preferred access points, which had stopped the first resumed part with
+  DRT-1231. But the router runs its first three passes on a routed database incrementally, and at the top the
   first of them cost as much as a pass from the guides (top route 4: 1 h 21 min at twelve threads,
   31,096 markers to 27,075), so a resumed part gains little. The top's route is therefore run in
   one piece. Top route 3, the first pass of top global route 10, took 1 hour 33 minutes at ten
@@ -153,10 +153,6 @@ layout report, a review row or a failing test.
   longer than 16 `pclk` cycles, and the longest transfer of every other run is 7 or 8 cycles. The
   top's timing has not been run on this RTL, so the setup figures in the first item still come
   from the netlist that used the slice answers in the same cycle.
-- The Slice ports section of the interface specification still gives one register request at a
-  time, with `reg_ack` falling before the next request. The window sequence keeps neither. It
-  relies on `gro_slice_regs` serving a request pulse every second cycle as a separate access, and
-  reads the first window data word three cycles after the read command.
 - The writer's command queues copy `BUF_BASE` a cycle late and rely on the interface's rule that
   it, `FREE_BASE`, `FREE_SIZE`, `CQ_BASE` and `CQ_SIZE` are written only while idle. The bench's
   APB monitor (`tb/gro_tb_apb.sv`) fails a run that writes one of them while `CTRL.run` is set or
