@@ -608,7 +608,9 @@ without macros, fill or taps.
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
-that called for it.
+that called for it. Commits 3d6f4e9 and 6af91f2 (the slices' registered answers and the
+streamed window sequence) answer top global route 10, in *Top trees 11 to 14, global routes 9
+and 10 and top route 3*.
 
 The deciding runs have their own records:
 

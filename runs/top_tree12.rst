@@ -110,7 +110,9 @@ pending bit and selects the read data in the same cycle::
 
 No tree or repair setting makes up 236 ps on such a path. The register block must capture each
 slice's acknowledge and read data in flops before it uses them, which makes a slice register
-access one cycle longer. The egress bank paths are the next group: in tree 12's estimate, bank 0's
+access one cycle longer. That change was made at commit 3d6f4e9 and, so that a window command on a
+slice macro still fits the interface's 16 ``pclk`` cycles, commit 6af91f2 streams the window
+sequence's slice operations (13 ``pclk`` cycles in bench run ``bist``). The egress bank paths are the next group: in tree 12's estimate, bank 0's
 clock pin arrives at 591 ps at SS against a mean of 538 ps at the registers, from a buffer 209 um
 away.
 

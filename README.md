@@ -102,7 +102,9 @@ views are typical only, so every path through an SRAM is an estimate.
 
 The RTL is frozen at commit a1d3a20, the netlist of top placement 16 and of the top's first route.
 Every later change under `rtl/` names its reason in the commit message: a failing path in a
-layout report, a review row or a failing test.
+layout report, a review row or a failing test. Since the freeze, commits 3d6f4e9 and 6af91f2 register the slices'
+answers in the register block and stream a window command's slice operations, for the paths from
+`u_slice0`'s `reg_ack` and `reg_rdata` that top global route 10 reported.
 
 ## Open items
 
