@@ -53,7 +53,8 @@ $(PD)/%/3_pdn.odb: $(PD)/%/2_floorplan.odb flow/lib/pdn.tcl flow/%/pdn.tcl
 $(PD)/%/4_1_global.odb: $(PD)/%/3_pdn.odb flow/lib/place.tcl
 	$(call STAGE,$*,place)
 
-$(PD)/%/4_place.odb: $(PD)/%/4_1_global.odb flow/lib/resize.tcl flow/lib/scan_stitch.tcl flow/lib/report_place.tcl
+$(PD)/%/4_place.odb: $(PD)/%/4_1_global.odb flow/lib/resize.tcl flow/lib/scan_stitch.tcl flow/lib/report_place.tcl \
+	flow/lib/port_buffers.tcl flow/%/resize.tcl
 	$(call STAGE,$*,resize)
 
 # clock tree, global and detailed routing, fill

@@ -25,8 +25,13 @@ set east_units {gro_writer}
 
 # placement
 set place_density 0.60
+# A single tie cell drove 159 inputs across the top, and sign-off read 5.5 ns of slew on its net
+# (top route 3's database).
+set tie_pins {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 # a buffer beside each slice pin of a net that reaches several slices
 set split_block_inputs BUFx4_ASAP7_75t_L
+# port buffers, placed toward their logic
+set resize_extra flow/gro_top/resize.tcl
 set min_layer M2
 set max_layer M7
 

@@ -14,6 +14,16 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
 source flow/lib/scan_stitch.tcl
+
+# one tie cell for each tied input, so that no constant net spans the level
+if {[info exists tie_pins]} {
+  foreach tie_pin $tie_pins {
+    lassign [split $tie_pin /] cell port
+    set library [get_name [get_property [lindex [get_lib_cells $cell] 0] library]]
+    repair_tie_fanout -separation 1 $library/$cell/$port
+  }
+}
+
 if {[info exists split_block_inputs]} {
   set block [ord::get_db_block]
   source flow/lib/split_inputs.tcl

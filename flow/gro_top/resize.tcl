@@ -1,0 +1,1 @@
+source flow/lib/port_buffers.tcl

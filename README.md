@@ -135,9 +135,8 @@ answers in the register block and stream a window command's slice operations, fo
   lays those tracks on the slices' pins.
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
-  data slews, port buffers). The make rules do not list `flow/gro_slice/resize.tcl` and
-  `flow/gro_slice/repair.tcl` among the prerequisites of the slice's databases, so a change to
-  either alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
+  data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
+  prerequisites of the slice's databases, so a change to it alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
   views.
 - The resizer's repair cannot run on a routed database read in a new session (RSZ-0074 or a crash
   in the global router's callback), so the ECO stage only swaps cells for their SLVT twins.
