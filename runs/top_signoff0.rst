@@ -51,5 +51,6 @@ The port registers include the heads of the scan chains, whose ``SI`` pins are t
 ``scan_in`` ports in functional mode as well, and the writer's realigner entries, which reach the
 AXI write data outputs. The tree does not balance them against the mean yet.
 
-Not done: the run's routing and DRC checks had not ended when this record was written, and the
-own checks other than the scan shift were not run on this database.
+Not done: the run was stopped after 57 minutes, before its routing, DRC, mutant and RTL checks had
+ended, to free the machine for the next global route. The own checks other than the scan shift
+were not run on this database.
