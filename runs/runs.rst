@@ -605,6 +605,42 @@ without macros, fill or taps.
      - n/a
      - 27,075 router markers after the resumed first pass
      - n/a
+   * - top sign-off 0
+     - gro_top
+     - sign-off on top route 3's database after the ECO, stopped before routing and DRC
+     - -335.9
+     - n/a
+     - -37.5 (FF)
+     - n/a
+     - 1,297 shorts in LVS
+     - n/a
+   * - top placement 18
+     - gro_top
+     - RTL with registered slice answers, port buffers, one tie cell for each tied input
+     - -4.5 / -34.5
+     - -5 / -167
+     - +32.9 (SS)
+     - n/a
+     - n/a
+     - 10,298
+   * - top tree 15
+     - gro_top
+     - tree 13's flow on placement 18
+     - -111.5
+     - -3,719
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,551
+   * - top global route 12
+     - gro_top
+     - global route of tree 15, hold repair on the clock's routed parasitics
+     - -102.7 after setup repair, -169.4 after hold repair
+     - -20,587
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 11,105
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -634,7 +670,10 @@ The deciding runs have their own records:
 - top trees 11 to 14, top global routes 9 and 10 and top route 3: *Top trees 11 to 14, global
   routes 9 and 10 and top route 3*
 - top route 4: *Top route 4, a resumed part*
+- top sign-off 0: *Sign-off on top route 3's database*
+- top placement 18, top tree 15 and top global route 12: *Top placement 18, tree 15 and global
+  route 12*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 17, and ``gro_slice.route.png`` from the
+placed databases of slice placement 8 and top placement 18, and ``gro_slice.route.png`` from the
 final database of slice route 1.

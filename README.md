@@ -83,10 +83,10 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -54.8 ps after the tree (tree 13); -178.3 ps at global route after setup repair and -235.6 ps after hold repair with the data nets estimated (on tree 12), **missed** | top trees 12 and 13, top global route 10 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -111.5 ps after the tree (tree 15); -102.7 ps at global route after setup repair and -169.4 ps after hold repair with the data nets estimated, **missed** | top tree 15, top global route 12 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.1% placed, 6.3% at global route | slice global route 3, top placement 16, top global route 10 |
+| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.2% placed, 6.4% at global route | slice global route 3, top placement 18, top global route 12 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 2 (`routing`), `flow/*/setup.tcl` |
@@ -96,7 +96,7 @@ views are typical only, so every path through an SRAM is an estimate.
 | mutants caught | 85% all, 70% control | pass at both levels | `make test` (`mutants`) |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 3, on slice layout 2 (`runs/signoff.csv`) |
-| sign-off, top | SIGNOFF PASS | not run: the top has no route | |
+| sign-off, top | SIGNOFF PASS | not run on a finished route; a dry run on the first pass of top route 3 failed structure, crossings, electrical, slack, clocks and LVS, and was stopped before routing and DRC | top sign-off 0 |
 
 ## RTL freeze
 
@@ -108,15 +108,21 @@ answers in the register block and stream a window command's slice operations, fo
 
 ## Open items
 
-- The top misses setup at SS by 178.3 ps after the global route stage's setup repair (top global
-  route 10, on tree 12). Its worst paths start at `u_slice0`'s `reg_ack` and `reg_rdata`, which
-  cross 400 um to the register block and are used there in the same cycle (384 endpoints, down
-  to -245 ps). No tree or repair setting can meet them. The paths from egress bank 0's read data
-  into the writer's realigner come next (306 endpoints). Bank 0's clock pin was 53 ps late in
-  tree 12; the tree now measures each SRAM's pin with its four likeliest sources (tree 13: 47 ps
-  late, setup -54.8 ps after the tree against -68.3 ps). A tree with each column hung from a
-  buffer at the middle channel's mouth (top tree 11) keeps the routed clock on its estimate but
-  misses setup by more after the tree, so it stays switched off.
+- The top misses setup. On the RTL before the registered slice answers it missed by 178.3 ps at
+  SS after the global route stage's setup repair (top global route 10, on tree 12), led by
+  `u_slice0`'s `reg_ack` and `reg_rdata`, which crossed 400 um to the register block and were
+  used there in the same cycle. With those answers registered, placement 18 reads -4.5 ps with
+  ideal clocks against -78.1 ps for placement 17, and its tree (top tree 15) -111.5 ps, now led
+  by `u_slice0`'s command outputs into the writer's queue 0 (`cmd_data` through about fifteen
+  gates to `data_reads`). Top global route 12 on that tree reads -102.7 ps after setup repair and
+  -169.4 ps after hold repair, with no overflow. Bank 0's clock pin was 53 ps late in tree 12; the tree now measures
+  each SRAM's pin with its four likeliest sources (tree 13: 47 ps late). A tree with each column
+  hung from a buffer at the middle channel's mouth (top tree 11) keeps the routed clock on its
+  estimate but misses setup by more after the tree, so it stays switched off.
+- Sign-off on top route 3's database (top sign-off 0) also found 214 of the 697 registers on port
+  paths more than 44.4 ps from the mean clock arrival (up to 222.8 ps, `u_regs.laddr[55]`, a scan
+  chain's head) and 28 clock pins over 60 ps of slew at TT. The top's tree does not yet balance
+  port registers against the mean.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
