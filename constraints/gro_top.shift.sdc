@@ -57,8 +57,13 @@ set_output_delay {*}$apb -max 4000 [get_ports -filter "direction == output" apb_
 set_output_delay {*}$apb -min 0 [get_ports -filter "direction == output" apb_*]
 
 # The register handshake crosses between pclk and clk through two-flop synchronizers in every
-# mode. One core period bounds each crossing path, as in functional mode.
-set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# mode. One core period bounds each crossing path from a register, as in functional mode. In
+# test mode rst_n passes around the core reset synchronizer, and reaches the pclk side's
+# synchronizer of the core reset as a port that the tester drives 4000 ps after clk: that path
+# is timed against pclk's next edge, as the other ports are against theirs (with the bound taken
+# from every clk launch, it missed by 4.4 ns on top route 3's layout, since the bound counted
+# the port's budget).
+set_max_delay 888 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay 888 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
