@@ -58,7 +58,8 @@ $(PD)/%/4_place.odb: $(PD)/%/4_1_global.odb flow/lib/resize.tcl flow/lib/scan_st
 	$(call STAGE,$*,resize)
 
 # clock tree, global and detailed routing, fill
-$(PD)/%/5_cts.odb: $(PD)/%/4_place.odb flow/lib/cts.tcl flow/lib/read_corners.tcl flow/lib/report_stage.tcl flow/%/clock.tcl
+$(PD)/%/5_cts.odb: $(PD)/%/4_place.odb flow/lib/cts.tcl flow/lib/read_corners.tcl flow/lib/report_stage.tcl flow/%/clock.tcl \
+	flow/lib/port_clock.tcl
 	$(call STAGE,$*,cts)
 
 $(PD)/%/6_1_grt.odb: $(PD)/%/5_cts.odb flow/lib/grt.tcl flow/%/route.tcl
@@ -70,7 +71,17 @@ $(PD)/%/6_2_route.odb: $(PD)/%/6_1_grt.odb flow/lib/route.tcl
 $(PD)/%/6_2_route.spef: $(PD)/%/6_2_route.odb flow/lib/extract.tcl
 	$(call STAGE,$*,extract)
 
-$(PD)/%/6_3_eco.odb: $(PD)/%/6_2_route.odb $(PD)/%/6_2_route.spef flow/lib/eco.tcl
+# ECO on the routed database (port register clocks, hold), routed again and extracted again; a
+# level that sets no route_eco passes its routed database on
+$(PD)/%/6_2_eco_route.odb: $(PD)/%/6_2_route.odb $(PD)/%/6_2_route.spef flow/lib/route_eco.tcl flow/lib/port_clock.tcl flow/lib/shift_hold.tcl \
+	flow/%/route.tcl flow/%/clock.tcl constraints/%.func.sdc constraints/%.shift.sdc
+	$(call STAGE,$*,route_eco)
+
+$(PD)/%/6_2_eco_route.spef: $(PD)/%/6_2_eco_route.odb flow/lib/extract.tcl
+	EXTRACT_FROM=6_2_eco_route LEVEL=$* OUT=$(PD)/$* $(OPENROAD) flow/lib/extract.tcl 2>&1 | tee $(PD)/$*/extract_eco.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+$(PD)/%/6_3_eco.odb: $(PD)/%/6_2_eco_route.odb $(PD)/%/6_2_eco_route.spef flow/lib/eco.tcl
 	$(call STAGE,$*,eco)
 
 # The final database is filled from the ECO's result. FINISH_FROM=6_2_route fills the routed

@@ -8,6 +8,12 @@ set cts_cluster_diameter 60
 # tree-only run on top placement 16.
 set cts_extra {-macro_clustering_size 10 -macro_clustering_max_diameter 100}
 
+# The registers on clk's port paths are moved toward the mean clock arrival after the tree and
+# again on the routed database (flow/lib/port_clock.tcl). On global route 12's database under the
+# placement estimate, one round took them from -50.5 to +98.0 ps (308 over 25 ps) to -23.2 to
+# +23.6 ps, with 13 delay buffers and two clock gates moved up the tree.
+set port_clock_clocks {clk}
+
 # repair after the tree, in ps
 set setup_margin 5
 set hold_margin 10

@@ -10,3 +10,5 @@ set grt_options {-allow_congestion}
 set grt_keep_clock_routes 1
 # hold repair reads the clock network's parasitics from the first route and the data nets' estimate
 set grt_hold_clock_routes 1
+# the routed database takes an ECO: port register clocks and hold (flow/lib/route_eco.tcl)
+set route_eco 1

@@ -45,6 +45,14 @@ if {[info exists repair_constraints]} {
 }
 estimate_parasitics -placement
 
+# a level may move its port registers' clock arrivals toward the mean (flow/lib/port_clock.tcl)
+if {[info exists port_clock_clocks]} {
+  source flow/lib/port_clock.tcl
+  foreach clock $port_clock_clocks {
+    port_clock_balance $clock {estimate_parasitics -placement}
+  }
+}
+
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
 # the level's tighter budgets hold for setup repair alone
 if {[info exists repair_constraints]} {

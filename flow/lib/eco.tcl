@@ -7,11 +7,11 @@ set out $::env(OUT)
 # paths take their SLVT twins, which have the same footprint and pins, so no wire moves. The
 # resizer's own repair could not run here: on a database read in a new session it stopped on
 # the first net it changed (RSZ-0074), or crashed in the global router's callback.
-read_db $out/6_2_route.odb
+read_db $out/6_2_eco_route.odb
 source flow/lib/read_corners.tcl
 source $platform/setRC.tcl
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/6_2_route.spef
+  read_spef -corner $corner $out/6_2_eco_route.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func

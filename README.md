@@ -63,7 +63,7 @@ Other targets:
 | `make model` | runs both Murphi models with rumur (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid and placement of a level |
 | `make cts-slice`, `make grt-slice`, `make route-slice` | clock tree, global route and detailed route of the slice (`-top` for the top) |
-| `make gds-slice`, `make gds-top` | the ECO on the routed database, fill, the final database and the streamed layout |
+| `make gds-slice`, `make gds-top` | extraction, the route ECO (the top's port register clocks and hold, with the changed nets routed again; the slice passes its route on), extraction again, the SLVT swaps, fill, the final database and the streamed layout |
 | `make abstract-slice` | the slice's LEF, a timing view for each corner and its logic power, from the stage in `SLICE_VIEW_STAGE` |
 | `make ir-top` | static IR drop of the top grid from the bumps |
 | `make power-sources` | writes the bump feed points of the top's grid into its sign-off configuration |
@@ -121,8 +121,13 @@ answers in the register block and stream a window command's slice operations, fo
   estimate but misses setup by more after the tree, so it stays switched off.
 - Sign-off on top route 3's database (top sign-off 0) also found 214 of the 697 registers on port
   paths more than 44.4 ps from the mean clock arrival (up to 222.8 ps, `u_regs.laddr[55]`, a scan
-  chain's head) and 28 clock pins over 60 ps of slew at TT. The top's tree does not yet balance
-  port registers against the mean.
+  chain's head) and 28 clock pins over 60 ps of slew at TT. On top global route 12, 264 of 696
+  port registers lie over 44.4 ps from the mean: the parser's inputs on the free tree early, the
+  fetch unit's beat registers behind their clock gate late. `flow/lib/port_clock.tcl` now moves
+  them toward the mean, after the tree and again in the route ECO; on global route 12's database
+  under the placement estimate one round took them from -50.5 to +98.0 ps to -23.2 to +23.6 ps
+  (runs/top_port_clock.rst). No layout has been built with it yet. The clock pin slews are not
+  yet treated.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
@@ -144,8 +149,15 @@ answers in the register block and stream a window command's slice operations, fo
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
   prerequisites of the slice's databases, so a change to it alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
   views.
-- The resizer's repair cannot run on a routed database read in a new session (RSZ-0074 or a crash
-  in the global router's callback), so the ECO stage only swaps cells for their SLVT twins.
+- The resizer's repair stopped on a routed database read in a new session (RSZ-0074 or a crash
+  in the global router's callback) when it ran without the global router's incremental mode. The
+  route ECO (`flow/lib/route_eco.tcl`) runs hold repair inside `global_route -start_incremental`
+  and `-end_incremental`, with the extracted parasitics of the nets that stayed and wire load
+  models for the nets that it makes (EST-0027), and routes again every net whose pins changed.
+  The last stage (`flow/lib/eco.tcl`) still repairs setup only by swapping cells for their SLVT
+  twins. The route ECO has run only on a copy of the slice's routed database, with a tighter port
+  tolerance than the slice needs, to try it (runs/top_port_clock.rst); it has not yet run on a
+  top route.
 - The reset gate of the AXI valids stays on the long path from the core reset synchronizer,
   since the writer gates its valids by the core reset too; a registered gate would move the
   release edge that the interface specification gives.
