@@ -99,10 +99,63 @@ if {$resume} {
 
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 
-# the markers of each pass are written as well, so that a stopped route still shows them
-detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1
-if {$end_iter < 64} {
-  write_db $out/6_2_route_part.odb
+# ROUTE_STEPPED=1 runs the router one pass at a time, so that a part can end at a pass's end before
+# a deadline (ROUTE_DEADLINE, in seconds since 1970) and write its database. A database read in a
+# new session holds no markers, so a pass that only repairs markers does nothing there: on ORFS's
+# gcd, resumed after its first pass (63 markers), one incremental pass found 49 and the next
+# repair pass left none, where the ordinary resume runs three incremental passes first. A resumed
+# part therefore starts with one incremental pass and goes on with repair passes. The passes'
+# arguments are the router's: size, offset, maze iterations, DRC, marker and fixed shape costs,
+# marker decay, rip-up mode (0 markers, 1 all, 2 near markers, 3 incremental) and whether to
+# follow the guides. The repair passes' costs double every seven passes.
+if {[info exists ::env(ROUTE_STEPPED)] && $::env(ROUTE_STEPPED)} {
+  set deadline [expr {[info exists ::env(ROUTE_DEADLINE)] ? $::env(ROUTE_DEADLINE) : 0}]
+  detailed_route -single_step_dr -output_drc $out/reports/route_drc.rpt -verbose 1
+  if {$resume} {
+    set passes {{7 0 3 8 0 8 0.95 3 1}}
+  } else {
+    set passes {{7 0 3 8 0 8 0.95 1 1} {7 -2 3 8 8 8 0.95 1 1} {7 -5 3 8 8 8 0.95 1 1}}
+  }
+  for {set round 0} {$round < 4} {incr round} {
+    set scale [expr {1 << $round}]
+    foreach offset {0 -1 -2 -3 -4 -5 -6} {
+      lappend passes [list 7 $offset 8 [expr {8 * $scale}] [expr {32 * $scale}] [expr {8 * $scale}] 0.95 0 1]
+    }
+  }
+  set markers -1
+  set longest 0
+  set count 0
+  foreach pass $passes {
+    if {$count >= $end_iter + 1} {
+      break
+    }
+    if {$deadline > 0 && [clock seconds] + 1.2 * $longest + 600 > $deadline} {
+      puts "route: pass $count not started, the deadline is too near"
+      break
+    }
+    set start [clock seconds]
+    drt::step_dr {*}$pass
+    set took [expr {[clock seconds] - $start}]
+    set longest [expr {max($longest, $took)}]
+    set markers [drt::detailed_route_num_drvs]
+    puts "route: pass $count ($pass) took $took s, $markers markers"
+    incr count
+    if {$markers == 0} {
+      break
+    }
+  }
+  drt::step_end
+  if {$markers == 0} {
+    write_db $out/6_2_route.odb
+  } else {
+    write_db $out/6_2_route_part.odb
+  }
 } else {
-  write_db $out/6_2_route.odb
+  # the markers of each pass are written as well, so that a stopped route still shows them
+  detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 1 -droute_end_iter $end_iter -verbose 1
+  if {$end_iter < 64} {
+    write_db $out/6_2_route_part.odb
+  } else {
+    write_db $out/6_2_route.odb
+  }
 }

@@ -139,7 +139,14 @@ answers in the register block and stream a window command's slice operations, fo
   DRT-1231. But the router runs its first three passes on a routed database incrementally, and at the top the
   first of them cost as much as a pass from the guides (top route 4: 1 h 21 min at twelve threads,
   31,096 markers to 27,075), so a resumed part gains little. The top's route is therefore run in
-  one piece. Top route 3, the first pass of top global route 10, took 1 hour 33 minutes at ten
+  one piece. Top route 5, from global route 12 in one piece at twelve threads, showed that one
+  piece takes longer than the six hours that a session leaves for runs: its first three passes
+  took 1 h 17, 1 h 36 and 1 h 12 (36,470, 6,873 and 5,690 markers after them), and it was stopped
+  in its fourth (runs/top_route5.rst). The route stage can therefore also run the router one pass at a
+  time (`ROUTE_STEPPED=1`): a part ends at a pass's end before `ROUTE_DEADLINE` and writes its
+  database, and a resumed part runs one incremental pass, which finds the markers that a database
+  read anew does not hold, and then repair passes. On ORFS's gcd this ended clean after one
+  incremental and one repair pass; it has not yet run on the top. Top route 3, the first pass of top global route 10, took 1 hour 33 minutes at ten
   threads and 34.1 GB and left 31,096 markers, with every pin on its track. Top route 2 was stopped
   in its first iteration, and its start showed every other slice's M6 pins half a track off. The
   floorplan now puts the slices at a pitch of 186.816 um, a multiple of the M4 and M6 pitches, and
