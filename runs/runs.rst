@@ -641,6 +641,15 @@ without macros, fill or taps.
      - 0
      - not run
      - 11,105
+   * - top route 5
+     - gro_top
+     - detailed route of global route 12 in one piece, stopped as its fifth pass began
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - 1,022 router markers after the fourth pass
+     - n/a
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -673,6 +682,9 @@ The deciding runs have their own records:
 - top sign-off 0: *Sign-off on top route 3's database*
 - top placement 18, top tree 15 and top global route 12: *Top placement 18, tree 15 and global
   route 12*
+- top route 5: *Top route 5, in one piece*
+- port register clocks and the shift mode's reset paths (probes on global route 12 and top route
+  3): *Top port register clocks and the shift mode's reset paths*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 18, and ``gro_slice.route.png`` from the

@@ -66,7 +66,34 @@ route ECO on the routed database.
 
 A first version counted clock gates as port registers, and delayed the realigner's three gates by
 one buffer a round; their branches then came 45 ps late. The gates are now left out, as sign-off
-leaves them out, and a gate is moved up only as far as its earliest port register allows.
+leaves them out. The figures above come from the version that left the gates out; two guards
+were added after it and have not been run on the top: a gate is moved up only as far as its
+earliest port register allows, and a move that would overshoot the mean by more than it gains is
+not made.
+
+Route ECO on a copy of the slice's routed database
+--------------------------------------------------
+
+The route ECO (flow/lib/route_eco.tcl) was tried on a copy of slice layout 2's routed database and
+its parasitics, with a port tolerance of 15 ps, tighter than the slice needs, so that it had work
+to do:
+
+- shift_hold.tcl, in its own session: no pin misses hold from a port in shift mode (worst +28.1 ps
+  at SS, +7.3 ps at FF);
+- before: setup +1.5 ps at SS, hold +20.6 ps at SS and +2.5 ps at FF; 4,690 port registers from
+  -34.5 to +25.5 ps;
+- port clocks: 75 nets buffered and 26 branches moved (94 changes), from -22.4 to +17.6 ps;
+  the spread narrowed, but 932 registers lay over 15 ps against 866 before, since a buffer
+  (about 30 ps) overshoots a register that is just over the tolerance; hold then -1.2 ps at SS
+  and -6.4 ps at FF;
+- hold repair: 513 buffers, hold +20.2 ps at SS and +10.0 ps at FF, setup unchanged;
+- legalization of the new cells alone, and 1,147 nets to route again; the incremental global
+  route ended.
+
+Its detailed route was stopped by a memory guard during its first pass, while top route 5 held
+37 GB of the machine's 47, so the ECO's detailed route has not run to its end anywhere. An
+earlier try with a 4 ps tolerance inserted 3,738 hold buffers, and its incremental global route
+had not ended after 55 minutes when it was stopped.
 
 Shift mode: rst_n into the pclk side
 ------------------------------------

@@ -160,15 +160,15 @@ proc port_clock_above {iterm} {
   return [list $gate $nets]
 }
 
-# moves a pin to the net above it whose arrival is nearest its own less the lead wanted
-proc port_clock_lift {iterm lead changed_name} {
+# moves a pin to the net above it whose arrival is nearest its own less the advance wanted
+proc port_clock_lift {iterm advance changed_name} {
   upvar $changed_name changed
   lassign [port_clock_above $iterm] _ nets
   if {[llength $nets] == 0} {
     return 0
   }
   set now [port_clock_arrival $iterm]
-  set goal [expr {$now - $lead}]
+  set goal [expr {$now - $advance}]
   set best {}
   foreach candidate $nets {
     lassign $candidate net arrival
@@ -179,7 +179,7 @@ proc port_clock_lift {iterm lead changed_name} {
   }
   lassign $best error net arrival
   # a move that would leave the branch further from the mean on the other side is not made
-  if {abs($lead - ($now - $arrival)) >= abs($lead)} {
+  if {abs($advance - ($now - $arrival)) >= abs($advance)} {
     return 0
   }
   dict set changed [[$iterm getNet] getName] 1
@@ -269,9 +269,9 @@ proc port_clock_balance {clock est} {
     dict for {name offsets} $late {
       set inst [$block findInst $name]
       set offsets [lsort -real $offsets]
-      set lead [lindex $offsets [expr {[llength $offsets] / 2}]]
-      set lead [expr {min($lead, [dict get $earliest $name] + $::port_clock_tolerance)}]
-      if {$lead <= 0} {
+      set advance [lindex $offsets [expr {[llength $offsets] / 2}]]
+      set advance [expr {min($advance, [dict get $earliest $name] + $::port_clock_tolerance)}]
+      if {$advance <= 0} {
         continue
       }
       if {[port_clock_is_gate $inst]} {
@@ -279,7 +279,7 @@ proc port_clock_balance {clock est} {
       } else {
         set iterm [port_clock_pin $inst]
       }
-      incr moves [port_clock_lift $iterm $lead changed]
+      incr moves [port_clock_lift $iterm $advance changed]
     }
     puts "port clock: round $round, [dict size $early] nets buffered, [dict size $late] branches late, $moves changes"
     if {$moves == 0} {

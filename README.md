@@ -13,11 +13,13 @@ egress banks and one 256x64 free-buffer cache at the top.
 
 ![Placed top level, slices stacked north to south](runs/gro_top.place.png)
 
-**The design is not signed off.** The slice has been taken through scan, clock tree, routing, an
-ECO, fill and its stream, and `signoff run` has run on it in full. The top meets the period at
-placement with ideal clocks (top placement 15) and routes globally to 412 overflow without a tree
-(top global route 3). Its latest clock tree misses setup by 77 ps at SS (top tree 8), and the top
-has no detailed route or stream yet. See the table below and [runs](runs/runs.rst).
+**The design is not signed off.** The slice is: slice layout 2 has been taken through scan, clock
+tree, routing, an ECO, fill and its stream, and `signoff run` passes on it in full (slice
+sign-off 3). The top misses the period by 4.5 ps at placement with ideal clocks (top placement 18), by
+111.5 ps at SS after its tree (top tree 15) and by 169.4 ps after hold repair at global route
+(top global route 12). Its detailed route in one piece
+needs more than the six hours that a working session leaves for runs (top route 5, stopped
+after its fourth pass with 1,022 markers), so the top still has no routed database, stream or full sign-off run. See the table below and [runs](runs/runs.rst).
 
 ![Routed slice](runs/gro_slice.route.png)
 
@@ -140,9 +142,9 @@ answers in the register block and stream a window command's slice operations, fo
   first of them cost as much as a pass from the guides (top route 4: 1 h 21 min at twelve threads,
   31,096 markers to 27,075), so a resumed part gains little. The top's route is therefore run in
   one piece. Top route 5, from global route 12 in one piece at twelve threads, showed that one
-  piece takes longer than the six hours that a session leaves for runs: its first three passes
-  took 1 h 17, 1 h 36 and 1 h 12 (36,470, 6,873 and 5,690 markers after them), and it was stopped
-  in its fourth (runs/top_route5.rst). The route stage can therefore also run the router one pass at a
+  piece takes longer than the six hours that a session leaves for runs: its first four passes
+  took 1 h 17, 1 h 36, 1 h 12 and 1 h 0 (36,470, 6,873, 5,690 and 1,022 markers after them), and it
+  was stopped as the fifth began (runs/top_route5.rst). The route stage can therefore also run the router one pass at a
   time (`ROUTE_STEPPED=1`): a part ends at a pass's end before `ROUTE_DEADLINE` and writes its
   database, and a resumed part runs one incremental pass, which finds the markers that a database
   read anew does not hold, and then repair passes. On ORFS's gcd this ended clean after one
