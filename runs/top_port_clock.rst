@@ -91,7 +91,9 @@ to do:
   route ended.
 
 Its detailed route was stopped by a memory guard during its first pass, while top route 5 held
-37 GB of the machine's 47, so the ECO's detailed route has not run to its end anywhere. An
+37 GB of the machine's 47. Run again at six threads once that route had stopped, the same ECO
+reached 40% of its detailed route's first pass with 2,585 markers (none up to 20%) and was
+stopped there, so the ECO's detailed route has not run to its end anywhere. An
 earlier try with a 4 ps tolerance inserted 3,738 hold buffers, and its incremental global route
 had not ended after 55 minutes when it was stopped.
 
