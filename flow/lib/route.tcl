@@ -15,9 +15,17 @@ set out $::env(OUT)
 # for its first pass (31,096 markers to 27,075), and its second had changed the count by 1% when
 # it was stopped a fifth of the way through.
 set end_iter [expr {[info exists ::env(ROUTE_END_ITER)] ? $::env(ROUTE_END_ITER) : 64}]
+# ROUTE_PART=1: the first part of a level that sets route_part_passes, a pass at a time
+set stepped [expr {[info exists ::env(ROUTE_STEPPED)] && $::env(ROUTE_STEPPED)}]
+if {[info exists ::env(ROUTE_PART)] && $::env(ROUTE_PART) && [info exists route_part_passes]} {
+  set end_iter [expr {$route_part_passes - 1}]
+  set stepped 1
+}
 set resume [expr {[info exists ::env(ROUTE_RESUME)] && $::env(ROUTE_RESUME)}]
+# ROUTE_RESUME_FROM names the part to resume: the last part, or a part that the route ECO changed
+set resume_from [expr {[info exists ::env(ROUTE_RESUME_FROM)] ? $::env(ROUTE_RESUME_FROM) : "6_2_route_part"}]
 if {$resume} {
-  read_db $out/6_2_route_part.odb
+  read_db $out/$resume_from.odb
 
   # A resumed router looks for a pin only among the access points inside the worker that holds
   # the wire's end, and a wire from the last part can end on a pin's M2 shape one gcell away from
@@ -108,7 +116,7 @@ set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_la
 # arguments are the router's: size, offset, maze iterations, DRC, marker and fixed shape costs,
 # marker decay, rip-up mode (0 markers, 1 all, 2 near markers, 3 incremental) and whether to
 # follow the guides. The repair passes' costs double every seven passes.
-if {[info exists ::env(ROUTE_STEPPED)] && $::env(ROUTE_STEPPED)} {
+if {$stepped} {
   set deadline [expr {[info exists ::env(ROUTE_DEADLINE)] ? $::env(ROUTE_DEADLINE) : 0}]
   detailed_route -single_step_dr -output_drc $out/reports/route_drc.rpt -verbose 1
   if {$resume} {

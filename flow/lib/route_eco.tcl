@@ -11,13 +11,26 @@ set out $::env(OUT)
 # other cell is locked in place meanwhile. The result is 6_2_eco_route.odb, which is extracted
 # again before the last SLVT swaps (eco.tcl). A level that does not set route_eco passes its
 # routed database on unchanged.
-# the shift mode's list first, in a session of its own (shift_hold.tcl)
-if {[info exists route_eco] && $route_eco && [info exists sdc_shift]} {
+#
+# A level whose route runs in parts sets route_eco to "part": the ECO then works on the first
+# part (ROUTE_ECO_FROM=6_2_route_part, with that part's extracted parasitics), leaves the changed
+# nets without wires and writes 6_2_route_part_eco.odb, from which the route resumes
+# (ROUTE_RESUME_FROM). The resumed part's first pass routes those nets along with the markers it
+# repairs, so the ECO costs no detailed route of its own; the finished route then passes through
+# this stage unchanged. On ORFS's gcd, five buffers put in on a part of two passes kept their
+# global routes in the database, and the resumed part routed them and ended clean.
+set from [expr {[info exists ::env(ROUTE_ECO_FROM)] ? $::env(ROUTE_ECO_FROM) : "6_2_route"}]
+set on_part [expr {$from ne "6_2_route"}]
+set mode [expr {[info exists route_eco] ? $route_eco : 0}]
+# the shift mode's list first, in a session of its own (shift_hold.tcl, which reads the same
+# database)
+set active [expr {$on_part || $mode eq "1"}]
+if {$active && [info exists sdc_shift]} {
   exec -ignorestderr openroad -no_init -no_splash -threads 1 -exit flow/lib/shift_hold.tcl \
     >@ stdout 2>@ stderr
 }
-read_db $out/6_2_route.odb
-if {![info exists route_eco] || !$route_eco} {
+read_db $out/$from.odb
+if {!$active} {
   write_db $out/6_2_eco_route.odb
   exit
 }
@@ -25,7 +38,7 @@ source flow/lib/read_corners.tcl
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 foreach corner {ss ff} {
-  read_spef -corner $corner $out/6_2_route.spef
+  read_spef -corner $corner $out/$from.spef
 }
 set ::clock_tree_built 1
 read_sdc $sdc_func
@@ -69,7 +82,53 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The shift mode's own checks: rst_n is a clocked port there, and its removal check at the core
+# reset synchronizer missed by 6.3 ps at SS on top route 3's layout, which the functional
+# constraints (with rst_n asynchronous) cannot show. shift_hold.tcl lists the pins that miss hold
+# in shift mode from a port, with their slack at SS and FF, from a session of its own on the
+# database as it was before this ECO; each pin takes a chain of delay buffers in front of it here.
+# The chain is counted from the slack less the move of the pin's register clock that the
+# balancing made meanwhile, at a delay per buffer below the BUFx2's (9.6 to 11.5 ps at FF in the
+# hold repair's paths on global route 12), and at least one buffer a pin.
+set eco_delay_ss 15.0
+set eco_delay_ff 9.0
+set eco_delay_margin 5.0
+set eco_delay_max 12
+proc route_eco_clock_arrival {pin} {
+  regsub {/[^/]+$} [get_full_name $pin] /CLK name
+  set clock [get_pins -quiet $name]
+  if {$clock eq ""} {
+    error "route eco: no clock pin $name"
+  }
+  return [get_property $clock arrival_max_rise]
+}
+# the shift mode's list, with each pin's register clock arrival before the ECO moves clocks
+set shift_pins {}
+if {[info exists sdc_shift]} {
+  set handle [open $out/reports/shift_hold_pins.txt]
+  foreach line [split [read $handle] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {![regexp {^(\S+) (-?[0-9.]+) (-?[0-9.]+)$} $line -> name ss ff]} {
+      error "route eco: unreadable line in shift_hold_pins.txt: $line"
+    }
+    set pin [get_pins $name]
+    if {$pin eq ""} {
+      error "route eco: no pin $name"
+    }
+    lappend shift_pins [list $pin $ss $ff [route_eco_clock_arrival $pin]]
+  }
+  close $handle
+}
+
 global_route -start_incremental
+# clock pin slews first (flow/lib/clock_slew.tcl), since their buffers move arrivals; the
+# balancing can hang a register on a longer net, so the slews are looked at once more after it
+if {[info exists clock_slew_limit]} {
+  source flow/lib/clock_slew.tcl
+  clock_slew_repair $clock_slew_limit
+}
 # one round: the moves are chosen from the extracted arrivals alone
 set port_clock_rounds 1
 source flow/lib/port_clock.tcl
@@ -79,6 +138,9 @@ if {[info exists port_clock_clocks]} {
   }
 }
 route_eco_report "port clocks moved"
+if {[info exists clock_slew_limit]} {
+  clock_slew_repair $clock_slew_limit
+}
 
 # hold, with the extracted parasitics of the nets that stayed; the nets that the ECO made have none
 # until the resizer estimates them
@@ -87,24 +149,24 @@ for {set pass 0} {$pass < 3 && [worst_slack -min] < 0} {incr pass} {
 }
 route_eco_report "hold repaired"
 
-# The shift mode's own checks: rst_n is a clocked port there, and its removal check at the core
-# reset synchronizer missed by 6.3 ps at SS on top route 3's layout, which the functional
-# constraints (with rst_n asynchronous) cannot show. shift_hold.tcl lists the pins that miss hold
-# in shift mode, from a session of its own, and each takes a buffer in front of it here.
-if {[info exists sdc_shift]} {
-  set pins {}
-  set handle [open $out/reports/shift_hold_pins.txt]
-  foreach line [split [read $handle] "\n"] {
-    if {$line ne ""} {
-      lappend pins [get_pins $line]
-    }
+set buffers 0
+foreach entry $shift_pins {
+  lassign $entry pin ss ff arrival
+  set now [route_eco_clock_arrival $pin]
+  set moved [expr {$now - $arrival}]
+  set count 1
+  foreach slack [list $ss $ff] delay [list $eco_delay_ss $eco_delay_ff] {
+    set count [expr {max($count, int(ceil(($eco_delay_margin - ($slack - $moved)) / $delay)))}]
   }
-  close $handle
-  foreach pin $pins {
+  set count [expr {min($count, $eco_delay_max)}]
+  for {set index 0} {$index < $count} {incr index} {
     insert_buffer -buffer_cell $eco_delay_buffer -load_pins $pin -buffer_name eco_delay -net_name eco_delay
   }
-  puts "route eco: [llength $pins] pins that miss hold in shift mode delayed"
+  incr buffers $count
+  puts [format "route eco: %s, shift hold slack %.1f ps (ss) %.1f ps (ff), its clock at %.1f ps (moved %+.1f ps): %d buffers" \
+    [get_full_name $pin] $ss $ff $now $moved $count]
 }
+puts "route eco: [llength $shift_pins] pins that miss hold in shift mode delayed, $buffers buffers"
 
 detailed_placement
 foreach inst $locked {
@@ -126,6 +188,11 @@ foreach net [$block getNets] {
 }
 puts "route eco: $rerouted nets to route again"
 global_route -end_incremental
+if {$on_part} {
+  # the resumed route routes them
+  write_db $out/${from}_eco.odb
+  exit
+}
 detailed_route -output_drc $out/reports/route_eco_drc.rpt -verbose 1
 global_connect
 write_db $out/6_2_eco_route.odb

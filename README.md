@@ -64,8 +64,8 @@ Other targets:
 | `make cases` | regenerates the directed cases in `tests/cases` from the reference model |
 | `make model` | runs both Murphi models with rumur (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid and placement of a level |
-| `make cts-slice`, `make grt-slice`, `make route-slice` | clock tree, global route and detailed route of the slice (`-top` for the top) |
-| `make gds-slice`, `make gds-top` | extraction, the route ECO (the top's port register clocks and hold, with the changed nets routed again; the slice passes its route on), extraction again, the SLVT swaps, fill, the final database and the streamed layout |
+| `make cts-slice`, `make grt-slice`, `make route-slice` | clock tree, global route and detailed route of the slice (`-top` for the top, whose detailed route runs in two parts with the route ECO between them: port register clocks, clock pin slews, hold and the shift mode's port hold) |
+| `make gds-slice`, `make gds-top` | extraction, the route ECO stage (which passes the route on at both levels: the slice takes none, and the top's ran between its route's parts), extraction again, the SLVT swaps, fill, the final database and the streamed layout |
 | `make abstract-slice` | the slice's LEF, a timing view for each corner and its logic power, from the stage in `SLICE_VIEW_STAGE` |
 | `make ir-top` | static IR drop of the top grid from the bumps |
 | `make power-sources` | writes the bump feed points of the top's grid into its sign-off configuration |
