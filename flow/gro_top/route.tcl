@@ -19,3 +19,8 @@ set route_part_passes 3
 # The ECO's slow-corner limit for register clock pin slew: sign-off's limit is 60 ps at TT, and on
 # global route 12 the slow corner read 1.02 to 1.16 times TT on the pins near or over it.
 set clock_slew_limit 57.0
+# Useful skew in the route ECO (flow/lib/useful_skew.tcl), at most this many ps a leaf. On global
+# route 12 it delayed 8 leaves by one buffer each (setup -95.5 to -83.1 ps at SS before the port
+# balancing, and -96.1 against -102.4 ps after the ECO's hold repair); the hold slack at the flops'
+# data inputs bounds it.
+set useful_skew_max 60.0

@@ -51,8 +51,9 @@ foreach {layer adjustment} $layer_adjustments {
 }
 set eco_delay_buffer BUFx2_ASAP7_75t_L
 proc route_eco_report {tag} {
-  puts [format "route eco: %s setup %.1f ps (ss), hold %.1f ps (ss) %.1f ps (ff)" $tag \
-    [worst_slack -max -corner ss] [worst_slack -min -corner ss] [worst_slack -min -corner ff]]
+  puts [format "route eco: %s setup %.1f ps (ss, total %.1f ps), hold %.1f ps (ss) %.1f ps (ff)" $tag \
+    [worst_slack -max -corner ss] [total_negative_slack -max -corner ss] [worst_slack -min -corner ss] \
+    [worst_slack -min -corner ff]]
 }
 route_eco_report before
 
@@ -123,15 +124,22 @@ if {[info exists sdc_shift]} {
 }
 
 global_route -start_incremental
-# clock pin slews first (flow/lib/clock_slew.tcl), since their buffers move arrivals; the
-# balancing can hang a register on a longer net, so the slews are looked at once more after it
+# one round of port balancing: the moves are chosen from the extracted arrivals alone
+set port_clock_rounds 1
+source flow/lib/port_clock.tcl
+# Useful skew first (flow/lib/useful_skew.tcl), on the extracted arrivals and leaving the port
+# registers alone, for a level that sets useful_skew_max (ps); then the clock pin slews
+# (flow/lib/clock_slew.tcl), since their buffers move arrivals; the balancing can hang a register
+# on a longer net, so the slews are looked at once more after it.
+if {[info exists useful_skew_max]} {
+  source flow/lib/useful_skew.tcl
+  useful_skew_repair $useful_skew_max [port_clock_registers]
+  route_eco_report "useful skew"
+}
 if {[info exists clock_slew_limit]} {
   source flow/lib/clock_slew.tcl
   clock_slew_repair $clock_slew_limit
 }
-# one round: the moves are chosen from the extracted arrivals alone
-set port_clock_rounds 1
-source flow/lib/port_clock.tcl
 if {[info exists port_clock_clocks]} {
   foreach clock $port_clock_clocks {
     port_clock_balance $clock {}
