@@ -650,6 +650,24 @@ without macros, fill or taps.
      - n/a
      - 1,022 router markers after the fourth pass
      - n/a
+   * - top route 6, first part
+     - gro_top
+     - passes 0 and 1 of the detailed route of global route 12, extracted
+     - -186.5
+     - -48,718
+     - -5.1
+     - n/a
+     - 6,873 router markers after pass 1
+     - n/a
+   * - top route 6, route ECO
+     - gro_top
+     - route ECO on the first part (useful skew, clock pin slews, port registers, hold, shift hold)
+     - -174.1
+     - -40,726
+     - +10.0
+     - n/a
+     - 1,195 nets left to route
+     - n/a
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -685,6 +703,8 @@ The deciding runs have their own records:
 - top route 5: *Top route 5, in one piece*
 - port register clocks and the shift mode's reset paths (probes on global route 12 and top route
   3): *Top port register clocks and the shift mode's reset paths*
+- top route 6 and the route ECO's trials on global route 12: *Top route 6, first part, and the
+  route ECO between the parts*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 18, and ``gro_slice.route.png`` from the

@@ -153,8 +153,12 @@ if {$stepped} {
     }
   }
   drt::step_end
+  # a resumed part that ends with markers is written apart from the part it started from, and
+  # the next part resumes from it (ROUTE_RESUME_FROM=6_2_route_resumed)
   if {$markers == 0} {
     write_db $out/6_2_route.odb
+  } elseif {$resume} {
+    write_db $out/6_2_route_resumed.odb
   } else {
     write_db $out/6_2_route_part.odb
   }

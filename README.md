@@ -85,7 +85,7 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -111.5 ps after the tree (tree 15); -102.7 ps at global route after setup repair and -169.4 ps after hold repair with the data nets estimated, **missed** | top tree 15, top global route 12 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -169.4 ps at global route with the data nets estimated; -186.5 ps extracted after the route's first part, -174.1 ps after the route ECO on it, **missed** | top global route 12, top route 6 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.2% placed, 6.4% at global route | slice global route 3, top placement 18, top global route 12 |
@@ -120,39 +120,38 @@ answers in the register block and stream a window command's slice operations, fo
   -169.4 ps after hold repair, with no overflow. Bank 0's clock pin was 53 ps late in tree 12; the tree now measures
   each SRAM's pin with its four likeliest sources (tree 13: 47 ps late). A tree with each column
   hung from a buffer at the middle channel's mouth (top tree 11) keeps the routed clock on its
-  estimate but misses setup by more after the tree, so it stays switched off.
+  estimate but misses setup by more after the tree, so it stays switched off. Extracted after
+  the first part of top route 6, the top misses by 186.5 ps (total -48.7 ns), led by the register
+  block's paths from `access_macro` and `addr` to `access_wdata` and `rdata`, whose long nets
+  take 60 to 230 ps each. These paths also led the global route stage's own report (-169.4 ps,
+  with the data nets estimated from placement), while the global router's own parasitics put
+  the worst at -95.5 ps in the writer's queue 0. The route ECO's useful skew brings the part to
+  -174.1 ps. The writer's and the parser's misses are logic depth, where the layout steps gained
+  5 to 15 ps in the ECO's trials.
 - Sign-off on top route 3's database (top sign-off 0) also found 214 of the 697 registers on port
-  paths more than 44.4 ps from the mean clock arrival (up to 222.8 ps, `u_regs.laddr[55]`, a scan
-  chain's head) and 28 clock pins over 60 ps of slew at TT. On top global route 12, 264 of 696
-  port registers lie over 44.4 ps from the mean: the parser's inputs on the free tree early, the
-  fetch unit's beat registers behind their clock gate late. `flow/lib/port_clock.tcl` now moves
-  them toward the mean, after the tree and again in the route ECO; on global route 12's database
-  under the placement estimate one round took them from -50.5 to +98.0 ps to -23.2 to +23.6 ps
-  (runs/top_port_clock.rst). No layout has been built with it yet. The clock pin slews are not
-  yet treated.
+  paths more than 44.4 ps from the mean clock arrival and 28 clock pins over 60 ps of slew at TT.
+  The route ECO now treats both on the routed database (runs/top_route6.rst). On top route 6's
+  first part it took the 696 port registers from -75.1..+74.7 ps to -42.0..+24.5 ps around the
+  mean, and gave the 89 register clock pins over 57 ps at SS (worst 213.0 ps, a leaf of the
+  register block's clock with its flops in two groups 136 um apart) buffers beside them. Both are
+  read from the extracted first part and the session's own estimate for the nets that it made;
+  the routed result is not yet measured.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
-- The top has no detailed route, stream or sign-off run. Its detailed route needs about eight hours
-  at eight threads (1.58 m of wire against 0.48 m for the slice), about as long as a working
-  session. The route stage can stop after a given pass and resume (`ROUTE_END_ITER`,
-  `ROUTE_RESUME`), and on resuming it removes the wires that end on a pin's M2 shape in another
-  gcell than the pin's preferred access points, which had stopped the first resumed part with
-  DRT-1231. But the router runs its first three passes on a routed database incrementally, and at the top the
-  first of them cost as much as a pass from the guides (top route 4: 1 h 21 min at twelve threads,
-  31,096 markers to 27,075), so a resumed part gains little. The top's route is therefore run in
-  one piece. Top route 5, from global route 12 in one piece at twelve threads, showed that one
-  piece takes longer than the six hours that a session leaves for runs: its first four passes
-  took 1 h 17, 1 h 36, 1 h 12 and 1 h 0 (36,470, 6,873, 5,690 and 1,022 markers after them), and it
-  was stopped as the fifth began (runs/top_route5.rst). The route stage can therefore also run the router one pass at a
-  time (`ROUTE_STEPPED=1`): a part ends at a pass's end before `ROUTE_DEADLINE` and writes its
-  database, and a resumed part runs one incremental pass, which finds the markers that a database
-  read anew does not hold, and then repair passes. On ORFS's gcd this ended clean after one
-  incremental and one repair pass; it has not yet run on the top. Top route 3, the first pass of top global route 10, took 1 hour 33 minutes at ten
-  threads and 34.1 GB and left 31,096 markers, with every pin on its track. Top route 2 was stopped
-  in its first iteration, and its start showed every other slice's M6 pins half a track off. The
-  floorplan now puts the slices at a pitch of 186.816 um, a multiple of the M4 and M6 pitches, and
-  lays those tracks on the slices' pins.
+- The top has no finished detailed route, stream or sign-off run yet. A route in one piece
+  outlasts a working session (top route 5: four passes in 5 h 05 min at twelve threads), so the
+  top's route runs in two parts with the route ECO between them (`make route-top`): the first part
+  runs the router's first two passes and writes its database, the ECO works on that part's
+  extracted parasitics and removes the wires of the nets that it changes, and the resumed part
+  starts with one incremental pass, which routes those nets and finds the markers that a database
+  read anew does not hold, and goes on with repair passes. A resumed part that a deadline ends
+  writes `6_2_route_resumed.odb`, from which the next part resumes. Top route 6's first part left
+  6,873 markers after 3 h 14 min (runs/top_route6.rst). On ORFS's gcd, a part of two passes
+  resumed to none after one incremental and one repair pass, with five buffers put in between the
+  parts. Top route 2 was stopped in its first iteration, and its start showed every other slice's
+  M6 pins half a track off. The floorplan puts the slices at a pitch of 186.816 um, a multiple of
+  the M4 and M6 pitches, and lays those tracks on the slices' pins.
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
