@@ -661,12 +661,13 @@ without macros, fill or taps.
      - n/a
    * - top route 6, route ECO
      - gro_top
-     - route ECO on the first part (useful skew, clock pin slews, port registers, hold, shift hold)
-     - -174.1
-     - -40,726
+     - route ECO on the first part (slew repair, useful skew, clock pin slews, port registers,
+       hold, shift hold), second run
+     - -153.9
+     - -39,857
      - +10.0
      - n/a
-     - 1,195 nets left to route
+     - 1,408 nets left to route
      - n/a
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are

@@ -96,31 +96,46 @@ u_fetch's beat buffer gate 1, and u_parser.in_barrier.
 The route ECO on the first part
 -------------------------------
 
-The ECO ran on the first part with its extracted parasitics (``ROUTE_ECO_FROM=6_2_route_part``,
-eight threads, 16 minutes with the shift mode's session) and wrote ``6_2_route_part_eco.odb``:
+The ECO ran on the first part with its extracted parasitics (``ROUTE_ECO_FROM=6_2_route_part``)
+and wrote ``6_2_route_part_eco.odb``. Its first run had no slew repair. The global route stage
+had ended with slew misses that the level did not repair (its report lists 515.7 ps against
+320 ps at ``wire26362/A``, and 354 ps at the register block's read multiplexers), and on the
+first part a buffer at the end of one long net saw 470 ps at SS (``wire31292``). The ECO now
+starts with repair_design on the extracted parasitics (``-slew_margin 15``, as the slice uses),
+and the second run is the one kept (four threads, 18 minutes with the shift mode's session):
 
-=============================== ====================== ====================== ==============
-step                            setup at SS (ps)       total at SS (ns)       hold SS / FF
-=============================== ====================== ====================== ==============
-before                          -186.5                 -48.7                  +19.5 / -5.1
-useful skew                     -174.1                 -36.5                  -11.9 / -14.5
-port clocks                     -174.1                 -40.7                  -11.9 / -14.5
-hold repair                     -174.1                 -40.7                  +15.0 / +10.0
-=============================== ====================== ====================== ==============
+=================== ============== ============== ================ ==============
+step                first run (ps) total (ns)     second run (ps)  total (ns)
+=================== ============== ============== ================ ==============
+before              -186.5         -48.7          -186.5           -48.7
+slew repair         not run                       -167.4           -39.4
+useful skew         -174.1         -36.5          -167.4           -32.2
+port clocks         -174.1         -40.7          -153.9           -39.9
+hold repair         -174.1         -40.7          -153.9           -39.9
+=================== ============== ============== ================ ==============
 
-- Useful skew delayed 137 leaves with 201 buffers.
+Setup is the worst slack at SS. Hold after the second run is +15.0 ps at SS and +10.0 ps at FF.
+
+- Slew repair found 255 slew misses and one load miss, resized 18 cells and put 195 buffers on
+  251 nets.
+- Useful skew delayed 95 leaves with 119 buffers (137 leaves and 201 buffers in the first run).
 - Clock pin slews: 89 register clock pins over 57 ps at SS, worst 213.0 ps at
   ``u_regs.op_rdata[37]``; none over it after the buffers, as far as the session could see (the
   nets it made have no parasitics until they are routed).
-- Port registers: from -75.1..+74.7 ps around a mean of 582.9 ps (313 over 25 ps) to
-  -42.0..+24.5 ps (100 over 25 ps, none over sign-off's 44.4 ps), with 24 nets buffered and two
-  branches moved.
-- Hold repair: 388 buffers.
+- Port registers: from -73.7..+76.0 ps around a mean of 581.6 ps (328 over 25 ps) to
+  -40.1..+18.8 ps (100 over 25 ps, none over sign-off's 44.4 ps). The balancing gained 13.5 ps of
+  worst slack and cost 7.7 ns of total.
+- Hold repair: 363 buffers.
 - Shift mode: 23 pins missed hold from a port (worst -95.3 ps at SS and -76.2 ps at FF, the two
   reset synchronizer pins), 61 delay buffers in all.
-- 1,195 nets lost their wires, for the resumed part to route.
+- 1,408 nets lost their wires, for the resumed part to route.
 
 Resumed part
 ------------
 
-RESUME_SECTION
+A resumed part was started at ten threads once the ECO's first run had ended, with a deadline
+that let it run one pass. Its incremental pass removed the wires of 3,057 nets that ended on a
+pin's shape outside the pin's access points, and reached 20% in 23 minutes (2,652 markers), so
+that it would not have ended before this session's landing. It was stopped and nothing of it was
+kept; the slew repair above came after it. The resumed part starts from the second run's
+database in the next session.

@@ -25,3 +25,5 @@ set clock_slew_limit 57.0
 # balancing, and -96.1 against -102.4 ps after the ECO's hold repair); the hold slack at the flops'
 # data inputs bounds it.
 set useful_skew_max 60.0
+# slew repair in the route ECO, on the extracted parasitics, with the slice's margin
+set route_eco_repair_design {-slew_margin 15}

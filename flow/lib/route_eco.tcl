@@ -124,6 +124,16 @@ if {[info exists sdc_shift]} {
 }
 
 global_route -start_incremental
+
+# Slews, loads and fanouts on the extracted parasitics first, for a level that sets
+# route_eco_repair_design (its options): a long net that the global route stage's estimate read
+# close to its limit can be routed far over it (top route 6's first part: 470 ps at SS into
+# wire31292, against 320 ps).
+if {[info exists route_eco_repair_design]} {
+  repair_design {*}$route_eco_repair_design
+  route_eco_report "design repaired"
+}
+
 # one round of port balancing: the moves are chosen from the extracted arrivals alone
 set port_clock_rounds 1
 source flow/lib/port_clock.tcl

@@ -85,7 +85,7 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -169.4 ps at global route with the data nets estimated; -186.5 ps extracted after the route's first part, -174.1 ps after the route ECO on it, **missed** | top global route 12, top route 6 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -169.4 ps at global route with the data nets estimated; -186.5 ps extracted after the route's first part, -153.9 ps after the route ECO on it, **missed** | top global route 12, top route 6 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.2% placed, 6.4% at global route | slice global route 3, top placement 18, top global route 12 |
@@ -125,13 +125,14 @@ answers in the register block and stream a window command's slice operations, fo
   block's paths from `access_macro` and `addr` to `access_wdata` and `rdata`, whose long nets
   take 60 to 230 ps each. These paths also led the global route stage's own report (-169.4 ps,
   with the data nets estimated from placement), while the global router's own parasitics put
-  the worst at -95.5 ps in the writer's queue 0. The route ECO's useful skew brings the part to
-  -174.1 ps. The writer's and the parser's misses are logic depth, where the layout steps gained
+  the worst at -95.5 ps in the writer's queue 0. The global route stage ended with slew misses
+  on such nets that the level did not repair (515.7 ps against 320 ps), and the route ECO now
+  repairs slews first; with that and its useful skew the part reads -153.9 ps. The writer's and the parser's misses are logic depth, where the layout steps gained
   5 to 15 ps in the ECO's trials.
 - Sign-off on top route 3's database (top sign-off 0) also found 214 of the 697 registers on port
   paths more than 44.4 ps from the mean clock arrival and 28 clock pins over 60 ps of slew at TT.
   The route ECO now treats both on the routed database (runs/top_route6.rst). On top route 6's
-  first part it took the 696 port registers from -75.1..+74.7 ps to -42.0..+24.5 ps around the
+  first part it took the 696 port registers from -73.7..+76.0 ps to -40.1..+18.8 ps around the
   mean, and gave the 89 register clock pins over 57 ps at SS (worst 213.0 ps, a leaf of the
   register block's clock with its flops in two groups 136 um apart) buffers beside them. Both are
   read from the extracted first part and the session's own estimate for the nets that it made;
