@@ -852,6 +852,10 @@ module gro_tb;
     // queue 3 writes no completion while its enable is clear
     u_apb.write(R_CTRL, 32'h0000_0071);
     prod_before = u_score.ring_index[3];
+    // R slows once traffic starts, until the last two phases. The fetcher then often waits for
+    // the next beat of a burst, and the egress reads shift against the slices' writes so that
+    // bank 1's write buffer fills both of its slots.
+    u_axi.r_pct = 30;
     fork
       send_phase(1);
       begin
