@@ -1,0 +1,265 @@
+Mutant survivors
+================
+
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at each level,
+and runs the twelve runs of the bench (designs/gro_slice.json, designs/gro_top.json) on each. The
+bench is the top's testbench at both levels, so a slice mutant sits in all four slices and can be
+seen only at the top's ports. Both levels passed the check with survivors: seven at the slice
+(sign-off's mutant folder from ``make test``) and eight at the top (its folder from a top
+sign-off run). This record gives each survivor its answer.
+
+Method
+------
+
+Each survivor was applied by hand to a scratch copy of ``rtl/``, each behind a plusarg of its own
+so that one build holds all fifteen, with the instance that sign-off names where it names one
+(``u_slice3.u_regs``, ``u_slice1.u_pipe``, ``u_slice0.u_verdicts.g_row[1]``, bank 1, 2 or 3 of
+``u_writer.u_buffer``). The mutant's place in sign-off's flattened netlist (``mutated.v``) was
+read where the change text left its form open. The bench was built with Verilator 5.046
+(``--binary --timing``, at most two build threads) and run from the repository root with the twelve
+plusargs and ``+period_ns=0.888``. With every mutant off, the build matches the plain RTL's runs
+in every figure and cycle count. A monitor bound into the scratch build counted the conditions
+under which each mutant differs from the design. It reaches inside the design and serves this
+analysis alone; the committed bench does not contain it.
+
+All fifteen survivors passed every run of the bench as it stood, which confirms sign-off's
+verdicts.
+
+Answers
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mutant
+     - change
+     - answer
+   * - slice
+     - 0
+     - ``w_alone`` cleared instead of held when the write-back register loads nothing
+     - equivalent at the top's ports (below)
+   * - slice
+     - 3
+     - high half of flush counter 1 (PSH) never clocked
+     - long counter, stays
+   * - slice
+     - 6
+     - bit 6 of the IP sum forced to 1 in the end-around-carry adder of ``u_flush_new``
+     - equivalent, proved (below)
+   * - slice
+     - 7
+     - ``out_last`` cleared instead of held between beats
+     - equivalent at the top's ports, since ``gro_writer`` leaves ``out_last`` unread
+   * - slice
+     - 102
+     - high half of flush counter 4 (CHANGE) adds 0 instead of 1
+     - long counter, stays
+   * - slice
+     - 106
+     - ``same_flow_q`` taken for a sweep in p2 instead of a segment
+     - timing alone, stays
+   * - slice
+     - 107
+     - ``drained`` ignores a descriptor waiting at the head of the order queue
+     - one cycle late, below every filter, stays
+   * - top
+     - 8
+     - bit 6 of the row held in slot 1 of bank 1's egress write buffer inverted
+     - **caught** by run ``test=axi`` (below)
+   * - top
+     - 10
+     - clock of the clock gate of row 1 of slice 0's verdict FIFO inverted
+     - state not reached, stays
+   * - top
+     - 14
+     - one bit of bank 2's pick among full skid buffers inverted
+     - state not reached, stays
+   * - top
+     - 90
+     - slice 3 takes a request held high as a new access in every cycle
+     - equivalent under the register block's request pulses
+   * - top
+     - 94
+     - slice 1 labels the state word at l3 with the wrong way
+     - timing alone, stays
+   * - top
+     - 95
+     - bank 3's write buffer pushes while the test port owns the banks
+     - equivalent under the idle rule for test access
+   * - top
+     - 101
+     - bank 2 pops slot 0 when slot 1 alone is full
+     - reached, not visible at the ports, stays
+   * - top
+     - 107
+     - the fetcher's ``rready`` drops for a cycle after a free-ring beat runs out
+     - timing alone, stays
+
+Caught
+------
+
+Top mutant 8 writes a beat parked in slot 1 of bank 1's write buffer into the ring of the
+neighbouring slice. No run of the bench put a beat in that slot: across the twelve runs slot 1
+took 80 beats, 73 of them in bank 0 in the stream of run ``workload`` and the rest in banks 0, 2
+and 3. Run ``axi`` now lowers R's acceptance from 70% to 30% once traffic starts, until its last
+two phases set every channel to 100%. The fetcher then waits for R in the middle of its bursts,
+and the shifted read pattern parks two beats in bank 1's slot 1. With the mutant the run fails:
+
+.. code-block:: text
+
+   [4782.868 ns, cycle 5386] ERROR axi: queue 2 entry 5 (buffer 122, length 202, gso 0, cause 0,
+   flags 0x4, hash 0x126e): MSDU 50 byte 64 expected 0x45, seen 0xaa
+   [5689.516 ns, cycle 6407] ERROR axi: queue 3 entry 9 (buffer 144, length 64, gso 16, cause 7,
+   flags 0x1, hash 0x072f): aggregate byte 0 (MSDU 51 byte 0) expected 0xaa, seen 0x14
+
+Without it every run passes. The kill rests on the run's exact timing, so a change to the writer,
+the fetcher or the run's backpressure can move the beats out of that slot again. A setting of 30%
+from the start of the run (before the ``CTRL`` write) leaves slot 1 of bank 1 unused.
+
+Equivalent
+----------
+
+Slice mutant 6 acts on the adder of the ``plus_one`` term alone: in the flattened netlist the
+carry that selects ``plus_one`` comes from the unmutated adder. That carry is set only when the
+unfolded sum is 0x1FFFF or more, since its upper bits are at most 1. ``new_ip`` is the sum of
+a 16-bit ``ip_run``, 16-bit ``bytes`` and 13-bit ``add_ip``, at most 0x21FFD, and a sum of 0x1FFFF
+has bit 6 set already, while one of 0x2FFFE or more is out of range. Yosys's SAT solver proves the
+fold with and without the mutant equal for every value of the three operands (``sat -prove bad
+0`` finds no model), and finds a counterexample at once when bit 6 is forced to 0 instead
+(ip_run 0xF695, bytes 0xEEB8, add_ip 0x1AB2). The check, read with ``read_slang``:
+
+.. code-block:: systemverilog
+
+   module s6_check (
+     input  logic [15:0] ip_run,
+     input  logic [15:0] bytes,
+     input  logic [12:0] add_ip,
+     output logic        bad
+   );
+     function automatic logic [18:0] add3(input logic [18:0] a, input logic [18:0] b,
+                                          input logic [18:0] c);
+       return (a ^ b ^ c) + (((a & b) | (a & c) | (b & c)) << 1);
+     endfunction
+
+     function automatic logic [15:0] fold(input logic [18:0] value, input logic mutant);
+       logic [16:0] plain;
+       logic [16:0] plus_one;
+       plain = {1'b0, value[15:0]} + 17'(value[18:16]);
+       plus_one = {1'b0, value[15:0] | (mutant ? 16'h0040 : 16'h0000)} + 17'(value[18:16]) + 17'd1;
+       return plain[16] ? plus_one[15:0] : plain[15:0];
+     endfunction
+
+     logic [17:0] new_ip;
+
+     assign new_ip = 18'(add3(19'(ip_run), 19'(bytes), 19'(add_ip)));
+     assign bad = fold(19'(new_ip), 1'b0) != fold(19'(new_ip), 1'b1);
+   endmodule
+
+Slice mutant 0 changes ``w_alone`` only in cycles after the write-back register loaded nothing,
+so only while ``w_valid`` is low. ``w_alone`` reaches ``cmd_push``, which ``w_valid`` gates, and
+``cmd_new[2]``. The queue loads a row from ``cmd_new`` only for a push, and its head register
+takes an unpushed ``cmd_new[2]`` only in a cycle after which ``cmd_valid`` is low. The register block
+counts causes under ``cmd_push``. The slice's ``cmd_data`` therefore differs only while
+``cmd_valid`` is low, and ``gro_writer_queue`` reads ``cmd_data`` only in an accepted transfer.
+
+Slice mutant 7 changes ``out_last`` only while ``out_valid`` is low, and ``gro_writer`` folds
+``out_last`` into its unused signal. Neither mutant can change an output of ``gro_top``, and the
+slice's bench may not look at the slice's own ports.
+
+Top mutant 90 differs only when ``reg_req`` of slice 3 is high in two consecutive cycles.
+``gro_regs_slices`` registers one request pulse per ``op_issue``, and ``op_issue`` is never high
+in two consecutive cycles, because a streamed window operation waits at least one cycle (``gap``), the
+``ISSUE`` state lasts one cycle and goes to ``WAIT``, and ``WAIT`` issues again only on
+``op_done``, which follows its issue by the slice's registered acknowledge. The monitor saw no request held into a second
+cycle at any slice in the twelve runs. This is shown from the RTL and measured, not proved.
+
+Top mutant 95 pushes into bank 3's write buffer only when a skid buffer offers a beat while
+``tst_en`` is high. The register block gives the test port to BIST or the window only while
+``STATUS.idle`` holds and refuses ``CTRL.run`` while a test is active, so no slice has a beat
+for the writer then. The monitor saw no candidate beat while ``tst_en`` was high in any bank.
+Shown from the RTL and measured, not proved.
+
+Not reached at the ports
+------------------------
+
+Top mutant 10 clocks row 1 of slice 0's verdict FIFO on the falling edge, which is seen only when
+the FIFO is full (23 stored rows behind the head) and pushes and pops in the same cycle with
+both pointers on row 1. The deepest occupancy in the twelve runs was 7 stored rows (run
+``buffers``). The header credit keeps at most about 20 descriptors in a slice, so a full verdict
+FIFO may be out of reach altogether, but that is not proved.
+
+Top mutant 14 changes bank 2's pick only while a skid buffer of some slice holds two beats for
+that bank. No skid buffer reached two beats for bank 2 in any run, which agrees with the open item
+on the egress bank picker: the top never gave the picker a tie, and here not even a full skid
+buffer. Run ``egress`` of ``make bench``, which drives the egress block alone, reaches these
+states, but sign-off's bench leaves it out.
+
+Top mutant 101 is reached: bank 2's write buffer held slot 1 alone twice in runs ``apb_reset``
+and ``axi``. The mutant then writes slot 0's stale word to the row it already holds, and the beat
+in slot 1 waits for the next write to the bank, while the forwarding path serves every read of
+its row from the buffer. Only a read through the test window before bank 2's next write would
+show the missing beat, and no run ends its traffic in that state (run ``bist`` reads the rings
+back through the window, but its write buffers never held slot 1 alone in bank 2).
+
+Slice mutant 107 lets ``drained`` stay high for one cycle when a descriptor reaches an idle
+pipeline, which takes it at the next even cycle. It differed from the design in 1 to 24 cycles
+per slice and run. The parser's barrier counts ``drained`` only after 16 cycles of calm and the
+register block's idle status only after 31. The mutant can release either one cycle early only
+if that cycle ends such a window. Every run passes with the mutant, and no stimulus from the
+ports was found that places a descriptor's arrival there.
+
+Timing alone
+------------
+
+Slice mutant 106 and top mutant 94 leave the pipeline's state word without the way it came from,
+and the decision then reads it again (``reread``). Slices 0 and 1, where the monitor looked,
+never reread in the twelve runs. With mutant 94, slice 1 reread 695 times in run ``workload``, 243 in ``buffers``, 122 in
+``merge`` and 28 in ``bist``, and with mutant 106 slices 0 and 1 reread up to 28 times per run. Every aggregate stays
+correct and the rereads cost cycles alone. Runs ``bist`` and ``buffers`` flush one aggregate
+differently with mutant 94 (72 and 846 completions against 73 and 845), which invariant scoring
+allows. Neither moves a figure that the bench checks: the stream of run ``workload`` goes to
+slice 0, and the isolated probes and short streams of run ``latency`` meet no reread. A kill needs
+two flows of one set alternating at line rate into one slice (for 94, slice 1), which no case in
+``tests/cases`` contains, and a throughput check on it.
+
+Top mutant 107 drops ``m_axi_rready`` for one cycle after the fetcher has unpacked a free-ring
+beat before the next one arrived. The fetcher's ``beat_valid`` register does not take
+``beat_valid_next``, so no id is lost or repeated. With R accepted at 10% in every run such gaps
+occurred 20 to 221 times per run and every run passed. AXI allows ``rready`` low in any cycle and
+the interface specification sets no bound on the fetcher's acceptance, so the bench has no rule
+that the extra cycle breaks.
+
+Long counters
+-------------
+
+Slice mutants 3 and 102 act on the upper 16 bits of the 32-bit flush counters of causes 1 (PSH)
+and 4 (CHANGE), which step when the lower half wraps after 65,536 flushes of one cause in one
+slice. The counters have no write or clear besides ``rst_n``. A flush needs an MSDU of at least
+four beats, so 65,536 of them take at least 262,144 cycles of ingress. The twelve runs simulate
+210,127 cycles in 21.1 s (about 10,000 cycles per second), so this alone would take about 26 s
+against the 19 s left in the 40-second budget, and no case holds that many MSDUs.
+
+Bench time
+----------
+
+All twelve runs in sequence, on the same machine with no other job running:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - run ``axi``
+     - total
+   * - before
+     - 1.39 s, 14,636 cycles
+     - 20.5 s
+   * - after
+     - 1.26 s, 14,331 cycles
+     - 21.1 s
+
+Not run
+-------
+
+No formal proof was made for slice mutant 0, slice mutant 7 or top mutants 90 and 95 beyond the
+reasoning above, nor for the reach of top mutants 10 and 14. ``make bench-cases`` was not run.
