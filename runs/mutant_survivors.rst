@@ -240,23 +240,57 @@ four beats, so 65,536 of them take at least 262,144 cycles of ingress. The twelv
 210,127 cycles in 21.1 s (about 10,000 cycles per second), so this alone would take about 26 s
 against the 19 s left in the 40-second budget, and no case holds that many MSDUs.
 
+Sign-off
+--------
+
+``signoff run`` with ``--only lock,design,bench,coverage,mutants`` (three threads) on commit
+f260556 passed all five checks at both levels. Its mutant lines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - all
+     - control
+     - survivors
+   * - slice
+     - 27 of 30 caught (90%), 2 proved equivalent, 1 set aside
+     - 17 of 20 caught (85%)
+     - 0, 3, 7, 102, 106, 107
+   * - top
+     - 28 of 30 caught (93.3%)
+     - 15 of 20 caught (75%)
+     - 10, 14, 90, 94, 95, 101, 107
+
+At the slice, sign-off's own prover decided mutant 6 as equivalent in this run (it had stayed
+undecided before) and replaced it, together with mutant 31. At the top, mutant 8 was caught by run
+``axi``, and top mutant 100, which only run ``axi`` had caught before, is still caught there.
+
 Bench time
 ----------
 
-All twelve runs in sequence, on the same machine with no other job running:
+All twelve runs in sequence on the scratch build, on the same machine with no other job
+running, and the sum of the runs' wall times in sign-off's bench check (its own build, three runs
+at a time):
 
 .. list-table::
    :header-rows: 1
 
    * - bench
      - run ``axi``
-     - total
+     - twelve runs, scratch build
+     - sign-off, slice
+     - sign-off, top
    * - before
      - 1.39 s, 14,636 cycles
      - 20.5 s
+     - 32.1 s
+     - 31.1 s
    * - after
      - 1.26 s, 14,331 cycles
      - 21.1 s
+     - 32.1 s
+     - 28.3 s
 
 Not run
 -------
