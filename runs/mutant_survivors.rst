@@ -127,7 +127,7 @@ a 16-bit ``ip_run``, 16-bit ``bytes`` and 13-bit ``add_ip``, at most 0x21FFD, an
 has bit 6 set already, while one of 0x2FFFE or more is out of range. Yosys's SAT solver proves the
 fold with and without the mutant equal for every value of the three operands (``sat -prove bad
 0`` finds no model), and finds a counterexample at once when bit 6 is forced to 0 instead
-(ip_run 0xF695, bytes 0xEEB8, add_ip 0x1AB2). The check, read with ``read_slang``:
+(ip_run 0xF24C, bytes 0xF2E4, add_ip 0x1ACF, whose sum is 0x1FFFF). The check, read with ``read_slang``:
 
 .. code-block:: systemverilog
 
