@@ -133,9 +133,33 @@ Setup is the worst slack at SS. Hold after the second run is +15.0 ps at SS and 
 Resumed part
 ------------
 
-A resumed part was started at ten threads once the ECO's first run had ended, with a deadline
-that let it run one pass. Its incremental pass removed the wires of 3,057 nets that ended on a
-pin's shape outside the pin's access points, and reached 20% in 23 minutes (2,652 markers), so
-that it would not have ended before this session's landing. It was stopped and nothing of it was
-kept; the slew repair above came after it. The resumed part starts from the second run's
-database in the next session.
+A resumed part was first started at ten threads once the ECO's first run had ended. Its
+incremental pass reached 20% in 23 minutes (2,652 markers) and was stopped, since it would not
+have ended before that session's landing.
+
+The next session resumed from the second run's database at twelve threads, with a deadline
+5 h 15 min ahead (``route_resume.log``). It removed the wires of 3,041 nets that ended on a pin's
+shape outside the pin's access points, on top of the 1,408 nets that the ECO had left without
+wires.
+
+=================================== ============ ==========================
+pass                                time         markers
+=================================== ============ ==========================
+0, incremental                      1 h 23 min   29,026
+1, repair (offset 0)                stopped      26,781 at 20%, 31 min in
+=================================== ============ ==========================
+
+The incremental pass ended with four times the markers that the first part had left (6,873), and
+the repair pass went at about 15 minutes for each tenth of the die, so that one pass would have
+taken 2 h 30 min and the deadline would have allowed no other. The route was stopped, and nothing
+of it was kept; its markers were not written, since the router writes its report at the end. The
+first part's 6,873 markers lie over the east column (the host writer's core, x 150 to 250 um, y 250
+to 400 um, 3,559 of them) and the west column (the parser, x 0 to 50 um, 1,594), mostly on M2 and
+M3 (2,253 and 2,283) and M4 (1,112); 2,106 of them involve a supply rail. The full sign-off run of
+this session was made on the first part's database instead (top sign-off 1).
+
+Removing and routing again some 4,500 nets in a die this crowded cost more than the ECO saved: the
+incremental pass left nearly as many markers as a fresh route's first pass (36,470), as top route
+4's resumed part had done (27,075). The first part's markers point at the host writer's core, about
+29,800 cells in a column 77.8 um wide, as the place where the top is too crowded to route in a
+session. That is open, together with the size row of the pending list.
