@@ -669,6 +669,25 @@ without macros, fill or taps.
      - n/a
      - 1,408 nets left to route
      - n/a
+   * - top route 6, resumed part
+     - gro_top
+     - the route ECO's database resumed with 3,041 more nets' wires removed, stopped in its
+       first repair pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 29,026 router markers after the incremental pass
+     - n/a
+   * - top sign-off 1
+     - gro_top
+     - full sign-off on the first part of top route 6 after the SLVT swaps, fill and stream
+     - -166.5
+     - -8,790
+     - -5.1
+     - n/a
+     - 6,296 routing markers, 252 shorts in LVS, 16 DRC rules
+     - 11,105
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -706,7 +725,10 @@ The deciding runs have their own records:
   3): *Top port register clocks and the shift mode's reset paths*
 - top route 6 and the route ECO's trials on global route 12: *Top route 6, first part, and the
   route ECO between the parts*
+- top sign-off 1 and the own checks on it: *Top sign-off 1, on the first part of top route 6*
+- the mutant check's survivors at both levels: *Mutant survivors*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 18, and ``gro_slice.route.png`` from the
-final database of slice route 1.
+placed databases of slice placement 8 and top placement 18, ``gro_slice.route.png`` from the
+final database of slice route 1, and ``gro_top.route.png`` from the final database of top
+sign-off 1.

@@ -1,8 +1,9 @@
 name,figure,value
+gro_slice,bench_apb_longest_pclk_cycles,7
 gro_slice,bench_latency_cycles,16
 gro_slice,bench_peak_accept_pct,95.5
-gro_slice,bench_peak_end_ns,8127.9
-gro_slice,bench_peak_start_ns,4317.9
+gro_slice,bench_peak_end_ns,8124.3
+gro_slice,bench_peak_start_ns,4314.3
 gro_slice,bench_psh_accept_pct,82.1
 gro_slice,bench_stream_accept_pct,100
 gro_slice,bench_stream_latency_cycles,15

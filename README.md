@@ -15,11 +15,15 @@ egress banks and one 256x64 free-buffer cache at the top.
 
 **The design is not signed off.** The slice is: slice layout 2 has been taken through scan, clock
 tree, routing, an ECO, fill and its stream, and `signoff run` passes on it in full (slice
-sign-off 3). The top misses the period by 4.5 ps at placement with ideal clocks (top placement 18), by
-111.5 ps at SS after its tree (top tree 15) and by 169.4 ps after hold repair at global route
-(top global route 12). Its detailed route in one piece
-needs more than the six hours that a working session leaves for runs (top route 5, stopped
-after its fourth pass with 1,022 markers), so the top still has no routed database, stream or full sign-off run. See the table below and [runs](runs/runs.rst).
+sign-off 3). The top has been taken to a stream and through a full `signoff run` once (top
+sign-off 1), on a route that had not ended: the first part of top route 6, with 6,873 router
+markers, and without the route ECO that was to follow it. That run fails in nine checks, listed
+in `signoff/pending` and in the open items below, except `levels`, which failed because the
+slice's sign-off report predated the register block's last RTL changes. The top misses the period by 166.5 ps at SS
+there, and by 252.2 ps in flat timing with the slices read as their netlists. See the table
+below and [runs](runs/runs.rst).
+
+![Routed top level (top sign-off 1), slices stacked north to south](runs/gro_top.route.png)
 
 ![Routed slice](runs/gro_slice.route.png)
 
@@ -85,7 +89,8 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -169.4 ps at global route with the data nets estimated; -186.5 ps extracted after the route's first part, -153.9 ps after the route ECO on it, **missed** | top global route 12, top route 6 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -169.4 ps at global route with the data nets estimated; -186.5 ps extracted after the route's first part and -166.5 ps at sign-off after the SLVT swaps; -252.2 ps in flat timing; **missed** | top global route 12, top route 6, top sign-off 1 |
+| hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.2% placed, 6.4% at global route | slice global route 3, top placement 18, top global route 12 |
@@ -95,10 +100,10 @@ views are typical only, so every path through an SRAM is an estimate.
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.47% against its 0.5% share (pass, slice sign-off 2); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate) | slice sign-off; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off 2 (`size`) |
 | top's own cells | <= 42,000 (1.5 x 28,000) | 51,652 synthesized, **over** | top placement 15 |
-| mutants caught | 85% all, 70% control | pass at both levels | `make test` (`mutants`) |
+| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20; every survivor answered in runs/mutant_survivors.rst | `signoff run --only mutants` on the bench of commit f260556 |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 3, on slice layout 2 (`runs/signoff.csv`) |
-| sign-off, top | SIGNOFF PASS | not run on a finished route; a dry run on the first pass of top route 3 failed structure, crossings, electrical, slack, clocks and LVS, and was stopped before routing and DRC | top sign-off 0 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
 
 ## RTL freeze
 
@@ -111,48 +116,59 @@ answers in the register block and stream a window command's slice operations, fo
 ## Open items
 
 - The top misses setup. On the RTL before the registered slice answers it missed by 178.3 ps at
-  SS after the global route stage's setup repair (top global route 10, on tree 12), led by
-  `u_slice0`'s `reg_ack` and `reg_rdata`, which crossed 400 um to the register block and were
-  used there in the same cycle. With those answers registered, placement 18 reads -4.5 ps with
-  ideal clocks against -78.1 ps for placement 17, and its tree (top tree 15) -111.5 ps, now led
-  by `u_slice0`'s command outputs into the writer's queue 0 (`cmd_data` through about fifteen
-  gates to `data_reads`). Top global route 12 on that tree reads -102.7 ps after setup repair and
-  -169.4 ps after hold repair, with no overflow. Bank 0's clock pin was 53 ps late in tree 12; the tree now measures
-  each SRAM's pin with its four likeliest sources (tree 13: 47 ps late). A tree with each column
-  hung from a buffer at the middle channel's mouth (top tree 11) keeps the routed clock on its
-  estimate but misses setup by more after the tree, so it stays switched off. Extracted after
-  the first part of top route 6, the top misses by 186.5 ps (total -48.7 ns), led by the register
-  block's paths from `access_macro` and `addr` to `access_wdata` and `rdata`, whose long nets
-  take 60 to 230 ps each. These paths also led the global route stage's own report (-169.4 ps,
-  with the data nets estimated from placement), while the global router's own parasitics put
-  the worst at -95.5 ps in the writer's queue 0. The global route stage ended with slew misses
-  on such nets that the level did not repair (515.7 ps against 320 ps), and the route ECO now
-  repairs slews first; with that and its useful skew the part reads -153.9 ps. The writer's and the parser's misses are logic depth, where the layout steps gained
-  5 to 15 ps in the ECO's trials.
-- Sign-off on top route 3's database (top sign-off 0) also found 214 of the 697 registers on port
-  paths more than 44.4 ps from the mean clock arrival and 28 clock pins over 60 ps of slew at TT.
-  The route ECO now treats both on the routed database (runs/top_route6.rst). On top route 6's
-  first part it took the 696 port registers from -73.7..+76.0 ps to -40.1..+18.8 ps around the
-  mean, and gave the 89 register clock pins over 57 ps at SS (worst 213.0 ps, a leaf of the
-  register block's clock with its flops in two groups 136 um apart) buffers beside them. Both are
-  read from the extracted first part and the session's own estimate for the nets that it made;
-  the routed result is not yet measured.
+  SS after the global route stage's setup repair (top global route 10), led by `u_slice0`'s
+  `reg_ack` and `reg_rdata`, which crossed 400 um to the register block and were used there in
+  the same cycle. With those answers registered, placement 18 reads -4.5 ps with ideal clocks
+  and its tree (top tree 15) -111.5 ps, led by `u_slice0`'s command outputs into the writer's
+  queue 0. Top global route 12 reads -169.4 ps after its hold repair. Extracted after the first
+  part of top route 6, the top misses by 186.5 ps, and by 166.5 ps at sign-off after the SLVT
+  swaps (top sign-off 1, 320 endpoints, -8.79 ns in all). The register block's paths from
+  `access_macro` and `addr` to `access_wdata` and `rdata` lead, through long nets that take 60
+  to 230 ps each, followed by the writer's queues and the parser, whose misses are logic depth.
+  The global route stage ended with slew misses on such nets that the level did not repair
+  (515.7 ps against 320 ps), and sign-off 1 found 279 pins over the slew limit at SS. The route
+  ECO repairs slews first, and with its useful skew it took the first part to -153.9 ps, but its
+  result was never routed. RTL changes for the writer and the parser, and slew repair on the
+  top's final global route, are prepared on branch `rtl-timing` for the next top implementation
+  (timed alone at SS without wires, the writer's failing paths shorten by 172 to 226 ps and the
+  parser's `in_barrier` by 58 ps).
+- Flat timing (`make flat-timing`, the slices read as their netlists with their own parasitics)
+  on top sign-off 1 reads setup -252.2 ps at SS and hold -78.0 ps at FF (total -86.1 ns), where
+  sign-off with the slices' timing views reads -166.5 and -5.1 ps. The hold misses lie at slice
+  inputs (`u_writer.out_ready[2]` to `u_slice2`'s `out_credit`, the spine's header and beat
+  registers into `u_slice2`). The views understate the slice's input hold constraints: the fast
+  view gives `out_ready` 64.5 ps, while the slice alone at FF with its extracted parasitics needs
+  133.9 ps there (capture clock at 181.6 ps, 53.8 ps from the pin to the flop, 6.1 ps of library
+  hold). The top's hold repair works on the views and so leaves these misses. The views are
+  written from the slice's functional SDC, whose port budgets count from the flop at the tree's
+  mean arrival; a view from budgets that count from the clock port is the next thing to try, and
+  flat timing must then agree with it.
+- Top sign-off 1 found 261 of the 696 port registers more than 44.4 ps from the mean clock
+  arrival at SS (up to 86.4 ps at FF) and 38 clock pins over 60 ps of slew at TT (199.4 ps at
+  `u_regs.op_rdata[37]`). The route ECO treats both (runs/top_route6.rst): on the first part it
+  took the port registers to -40.1..+18.8 ps around the mean and buffered the 89 clock pins over
+  57 ps at SS, but its result was not routed, so sign-off has not measured it.
+- The top has no finished detailed route. A route in one piece outlasts a working session (top
+  route 5: four passes in 5 h 05 min at twelve threads, 1,022 markers left). The two-part route
+  with the route ECO between the parts did not help: the resumed part's incremental pass, which
+  routed the ECO's 1,408 nets and 3,041 nets whose wires ended off their pins' access points,
+  ended with 29,026 markers against the first part's 6,873, and its next repair pass would have
+  taken 2 h 30 min (top route 6), as top route 4's resumed part had done before it (27,075). The
+  router's markers lie over the two columns of top logic, most over the host writer's core
+  (3,559 of the first part's 6,873), whose 29,800 cells fill a column 77.8 um wide, while the
+  north end of both columns and the south end of the east column hold few cells
+  (runs/gro_top.route.png). The cure is
+  fewer and better-spread cells in the columns (the size row below), not more router passes.
+  Top sign-off 1's LVS shorts (252), DRC markers (16 rules) and routing failures are this
+  route's markers.
+- Sign-off's `rtl` check fails on the top (683 of 11,982 registers' next states and 8 slice inputs
+  read as different from the RTL), while the final netlist is proved equal to the synthesized one
+  and the bench passes on both netlists. Every differing register is in the parser, downstream of
+  its ingress bus registers, or is a spine output into `u_slice2` and `u_slice3`. The cause has not
+  been found (top sign-off 1).
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
-- The top has no finished detailed route, stream or sign-off run yet. A route in one piece
-  outlasts a working session (top route 5: four passes in 5 h 05 min at twelve threads), so the
-  top's route runs in two parts with the route ECO between them (`make route-top`): the first part
-  runs the router's first two passes and writes its database, the ECO works on that part's
-  extracted parasitics and removes the wires of the nets that it changes, and the resumed part
-  starts with one incremental pass, which routes those nets and finds the markers that a database
-  read anew does not hold, and goes on with repair passes. A resumed part that a deadline ends
-  writes `6_2_route_resumed.odb`, from which the next part resumes. Top route 6's first part left
-  6,873 markers after 3 h 14 min (runs/top_route6.rst). On ORFS's gcd, a part of two passes
-  resumed to none after one incremental and one repair pass, with five buffers put in between the
-  parts. Top route 2 was stopped in its first iteration, and its start showed every other slice's
-  M6 pins half a track off. The floorplan puts the slices at a pitch of 186.816 um, a multiple of
-  the M4 and M6 pitches, and lays those tracks on the slices' pins.
 - The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
@@ -164,9 +180,9 @@ answers in the register block and stream a window command's slice operations, fo
   and `-end_incremental`, with the extracted parasitics of the nets that stayed and wire load
   models for the nets that it makes (EST-0027), and routes again every net whose pins changed.
   The last stage (`flow/lib/eco.tcl`) still repairs setup only by swapping cells for their SLVT
-  twins. The route ECO has run only on a copy of the slice's routed database, with a tighter port
-  tolerance than the slice needs, to try it (runs/top_port_clock.rst); it has not yet run on a
-  top route.
+  twins. The route ECO has run on a copy of the slice's routed database, with a tighter port
+  tolerance than the slice needs (runs/top_port_clock.rst), and on the first part of top route 6,
+  whose result was not routed (runs/top_route6.rst).
 - The reset gate of the AXI valids stays on the long path from the core reset synchronizer,
   since the writer gates its valids by the core reset too; a registered gate would move the
   release edge that the interface specification gives.
@@ -201,7 +217,20 @@ answers in the register block and stream a window command's slice operations, fo
   holds such a beat back. The design's credits do not guard against it.
 - The slice still takes about 4,000 hold buffers on data inputs, from about 80 ps of spread
   between gated clock branches.
-- Flat timing across the levels and the IR sums for each slice placement on a final top wait
-  for the top's layout. Of the own checks, the scan shift simulation passes on
-  the final slice (four chains, 11,551 bits shifted out as expected) and the four-state check on
-  the RTL; the others need the top's final database.
+- The own checks ran on top sign-off 1 (`make signoff-own`): the scan shift (21 top chains of 92
+  to 2,970 flops and the slice's four), the four-state reset check and the IR sums for each slice
+  placement pass. Flat timing fails (above), and so does `make targets`: the top's clock skew is
+  167.5 ps at SS over 11,880 flops and the slice's 81.4 ps, against the 30 ps that placement
+  timing allowed for the tree, and the slice's utilization is 57.9% against 54 +- 3%. The slice
+  met timing at sign-off with that skew.
+- Sign-off's mutant check leaves six survivors at the slice and seven at the top on the present
+  bench (runs/mutant_survivors.rst). Two of them (slice 106, top 94) change only how often a
+  slice reads its state again and need two flows of one set alternating at line rate into one
+  slice, which no case in `tests/cases` holds; two act on the upper halves of 32-bit flush
+  counters, beyond the bench's time budget; the others are argued equivalent at the top's ports
+  or lie in states that no run reaches (a full verdict FIFO, a full skid buffer in bank 2). The
+  arguments for slice 0 and 7 and top 90 and 95 are not proofs. Run `axi`'s catch of top mutant 8
+  depends on the exact timing of its R backpressure.
+- The spine's copies of the ingress valid, last, error and own-valid flops for the south pair of
+  slices are merged with the north pair's by synthesis (`wreduce` narrows each two-bit copy
+  despite its `keep`), so all four slices take those signals from one flop each.
