@@ -679,6 +679,15 @@ without macros, fill or taps.
      - n/a
      - 29,026 router markers after the incremental pass
      - n/a
+   * - slice sign-off 4
+     - gro_slice
+     - full sign-off on slice layout 2 with the present RTL and bench: SIGNOFF PASS, 29 checks
+     - +1.5
+     - 0
+     - +2.5
+     - n/a
+     - clean
+     - 7,971
    * - top sign-off 1
      - gro_top
      - full sign-off on the first part of top route 6 after the SLVT swaps, fill and stream

@@ -76,8 +76,10 @@ drc           fail    16 of 19 rules broken on 396 of the die's 1,976 windows, o
 routing       fail    no open among 74,337 signal nets; 6,296 rule markers in 33 rules,
                       most of them end-of-line keep-out on M2 (1,500) and spacing on M3
                       (1,387), with 657 shorts on M2 to M4
-levels        fail    the slice's sign-off report predates the register block's RTL
-                      changes (commits 3d6f4e9 and 6af91f2), which its bench reads
+levels        fail    the slice's sign-off report predated the register block's RTL
+                      changes (commits 3d6f4e9 and 6af91f2), which its bench reads; after
+                      slice sign-off 4 on the present RTL and bench (SIGNOFF PASS, 29
+                      checks), ``--only levels`` passes
 goals         pass
 record        error   runs/signoff.csv has no row for the top yet
 ============= ======= ==================================================================

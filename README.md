@@ -15,11 +15,12 @@ egress banks and one 256x64 free-buffer cache at the top.
 
 **The design is not signed off.** The slice is: slice layout 2 has been taken through scan, clock
 tree, routing, an ECO, fill and its stream, and `signoff run` passes on it in full (slice
-sign-off 3). The top has been taken to a stream and through a full `signoff run` once (top
+sign-off 4, run again on the present RTL and bench). The top has been taken to a stream and through a full `signoff run` once (top
 sign-off 1), on a route that had not ended: the first part of top route 6, with 6,873 router
 markers, and without the route ECO that was to follow it. That run fails in nine checks, listed
 in `signoff/pending` and in the open items below, except `levels`, which failed because the
-slice's sign-off report predated the register block's last RTL changes. The top misses the period by 166.5 ps at SS
+slice's sign-off report predated the register block's last RTL changes; run alone after slice
+sign-off 4, `levels` passes. The top misses the period by 166.5 ps at SS
 there, and by 252.2 ps in flat timing with the slices read as their netlists. See the table
 below and [runs](runs/runs.rst).
 
@@ -102,7 +103,7 @@ views are typical only, so every path through an SRAM is an estimate.
 | top's own cells | <= 42,000 (1.5 x 28,000) | 51,652 synthesized, **over** | top placement 15 |
 | mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20; every survivor answered in runs/mutant_survivors.rst | `signoff run --only mutants` on the bench of commit f260556 |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 3, on slice layout 2 (`runs/signoff.csv`) |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 4, on slice layout 2 with the present RTL and bench (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
 
 ## RTL freeze
