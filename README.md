@@ -154,19 +154,24 @@ answers in the register block and stream a window command's slice operations, fo
   with the route ECO between the parts did not help: the resumed part's incremental pass, which
   routed the ECO's 1,408 nets and 3,041 nets whose wires ended off their pins' access points,
   ended with 29,026 markers against the first part's 6,873, and its next repair pass would have
-  taken 2 h 30 min (top route 6), as top route 4's resumed part had done before it (27,075). The
-  router's markers lie over the two columns of top logic, most over the host writer's core
-  (3,559 of the first part's 6,873), whose 29,800 cells fill a column 77.8 um wide, while the
-  north end of both columns and the south end of the east column hold few cells
-  (runs/gro_top.route.png). The cure is
-  fewer and better-spread cells in the columns (the size row below), not more router passes.
+  taken 2 h 30 min (top route 6). Top route 4's resumed part had ended its first pass with 27,075
+  markers too. The first part's markers lie over the two columns of top logic, most over the host
+  writer's core (3,559 of 6,873), whose 29,800 cells fill a column 77.8 um wide, while the north
+  end of both columns and the south end of the east column hold few cells
+  (runs/gro_top.route.png). Fewer and better-spread cells in the columns (the size row below) are
+  needed, rather than more router passes.
   Top sign-off 1's LVS shorts (252), DRC markers (16 rules) and routing failures are this
   route's markers.
 - Sign-off's `rtl` check fails on the top (683 of 11,982 registers' next states and 8 slice inputs
   read as different from the RTL), while the final netlist is proved equal to the synthesized one
   and the bench passes on both netlists. Every differing register is in the parser, downstream of
-  its ingress bus registers, or is a spine output into `u_slice2` and `u_slice3`. The cause has not
-  been found (top sign-off 1).
+  its ingress bus registers, or is a spine output into `u_slice2` and `u_slice3`. 177 registers
+  have no partner in the check: synthesis merged some with equal registers, removed
+  constant or unread ones, and named the flops that drive ports after the ports (the parser's
+  `desc` is `hdr_data` in the netlist). Outside sign-off, the parser and the spine were proved
+  equal to the RTL by complete induction with every input free after reset (runs/top_signoff1.rst).
+  The writer's and the register block's unpaired registers have not been examined. Flops that keep
+  their RTL register names in the netlist are the next thing to try.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
