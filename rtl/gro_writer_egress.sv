@@ -133,15 +133,19 @@ module gro_writer_egress (
         tail <= 1'b0;
         skid_count[q] <= '0;
       end else begin
-        logic [8:0] arrived_next;
         logic [8:0] freed_next;
-        arrived_next = arrived + 9'(out_valid[q]);
+        logic       room_idle;
+        logic       room_beat;
         beat_valid[q] <= out_valid[q];
         free_q <= free_valid[q];
         freed_next = free_q ? freed + 9'(free_beats_q) : freed;
-        arrived <= arrived_next;
+        arrived <= arrived + 9'(out_valid[q]);
         freed <= freed_next;
-        out_ready[q] <= 9'(arrived_next - freed_next) <= 9'd240;
+
+        // ring credit with and without a beat this cycle, picked by the late out_valid
+        room_idle = 9'(arrived - freed_next) <= 9'd240;
+        room_beat = 9'(arrived + 9'd1 - freed_next) <= 9'd240;
+        out_ready[q] <= out_valid[q] ? room_beat : room_idle;
         if (push)
           tail <= !tail;
         if (skid_pop[q]) begin

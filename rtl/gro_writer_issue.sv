@@ -345,22 +345,35 @@ module gro_writer_issue (
   logic [7:0]  awt_len;
   logic        awt_move;
   logic [2:0]  aw_held;
+  logic [2:0]  held_base;
+  logic        pop_q;
+  logic        room_base;
+  logic        room_popped;
+  logic [2:0]  base_next;
 
   assign awq_pop = awq_count != 2'd0 && aw_ready;
   assign awt_move = awt_valid && awq_count != 2'd2;
   assign aws_move = aws_valid && (!awt_valid || awt_move);
 
+  // AWREADY comes late, so the pop is registered as it is and taken off the count behind the
+  // register. The room is kept for either value of the registered pop, which picks between them.
+  assign aw_held = held_base - 3'(pop_q);
+  assign aw_room = pop_q ? room_popped : room_base;
+  assign base_next = start ? aw_held + 3'd1 : aw_held;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       aws_valid <= 1'b0;
       awt_valid <= 1'b0;
-      aw_held <= '0;
-      aw_room <= 1'b0;
+      held_base <= '0;
+      pop_q <= 1'b0;
+      room_base <= 1'b0;
+      room_popped <= 1'b0;
     end else begin
-      logic [2:0] held_next;
-      held_next = aw_held + 3'(start) - 3'(awq_pop);
-      aw_held <= held_next;
-      aw_room <= held_next <= 3'd3;
+      held_base <= base_next;
+      pop_q <= awq_pop;
+      room_base <= base_next <= 3'd3;
+      room_popped <= base_next - 3'd1 <= 3'd3;
       if (start)
         aws_valid <= 1'b1;
       else if (aws_move)

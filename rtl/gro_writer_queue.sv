@@ -85,7 +85,7 @@ module gro_writer_queue
   logic [3:0]  slot_end;
   logic [3:0]  slot_shift;
   logic [7:0]  slot_nbeats;
-  logic [7:0]  slot_last_beat;
+  logic [7:0]  slot_ring_end;
   logic [7:0]  ring_expect;
   logic        slot_done;
 
@@ -119,6 +119,8 @@ module gro_writer_queue
 
   // completion ring
   logic [15:0] ring_slot;
+  logic [15:0] ring_after;
+  logic        ring_wrap;
   logic [15:0] ring_next;
   logic        ring_phase;
   logic        ring_full;
@@ -151,26 +153,61 @@ module gro_writer_queue
   logic [3:0]  src_low;
   logic [3:0]  dst_low;
   logic        skew;
-  logic [12:0] dst_span;
-  logic [12:0] src_span;
+  logic [7:0]  len_high;
+  logic [4:0]  dst_sum;
+  logic [4:0]  src_sum;
+  logic [1:0]  dst_extra;
+  logic [1:0]  src_extra;
+  logic [1:0]  read_extra;
+  logic [3:0]  dst_end;
   logic [8:0]  dst_beats;
-  logic [8:0]  src_beats;
 
+  // A write covers len_high beats plus 0, 1 or 2 more, given by the low bits of the length and
+  // of either offset alone, so no carry runs through the whole length. The source loses its first
+  // beat to the skew, which needs a nonzero source offset and hence at least one extra beat.
   assign src_low = cmd_data.src_off[3:0];
   assign dst_low = cmd_data.dst_off[3:0];
   assign skew = src_low > dst_low;
-  assign dst_span = {1'b0, cmd_data.len} - 13'd1 + 13'(dst_low);
-  assign src_span = {1'b0, cmd_data.len} - 13'd1 + 13'(src_low);
-  assign dst_beats = dst_span[12:4] + 9'd1;
+  assign len_high = cmd_data.len[11:4];
+  assign dst_sum = 5'(cmd_data.len[3:0]) + 5'(dst_low);
+  assign src_sum = 5'(cmd_data.len[3:0]) + 5'(src_low);
+  assign dst_extra = (dst_sum > 5'd16) ? 2'd2 : 2'(dst_sum != 5'd0);
+  assign src_extra = ((src_sum > 5'd16) ? 2'd2 : 2'(src_sum != 5'd0)) - 2'(skew);
+  assign read_extra = (src_extra < dst_extra) ? src_extra : dst_extra;
+  assign dst_end = 4'(dst_sum) - 4'd1;
 
-  logic unused;
-  assign unused = ^src_span[3:0];
-  assign src_beats = src_span[12:4] + 9'd1;
+  // beat counts
+  logic [2:0][8:0] len_plus;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++)
+      len_plus[k] = 9'(len_high) + 9'(k);
+  end
+
+  assign dst_beats = len_plus[dst_extra];
+
+  // ring beat of the first read, as a carry select on nibbles. Keep holds the four sums apart
+  // through synthesis, which sees no input arrival times and otherwise folds them into one
+  // ripple adder behind the skew compare.
+  (* keep *) logic [1:0][4:0] hi_low_sum;
+  (* keep *) logic [1:0][3:0] hi_high_sum;
+  logic [4:0] hi_low;
+  logic [7:0] first_hi;
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      hi_low_sum[c] = 5'(cmd_data.ring_start[3:0]) + 5'(cmd_data.src_off[7:4]) + 5'(c);
+      hi_high_sum[c] = cmd_data.ring_start[7:4] + cmd_data.src_off[11:8] + 4'(c);
+    end
+  end
+
+  assign hi_low = hi_low_sum[skew];
+  assign first_hi = {hi_high_sum[hi_low[4]], hi_low[3:0]};
 
   // bursts are split at 256-byte address blocks, so none crosses 4 KB. Only a write's first burst
   // can start inside a block. The length and reads of the next burst are registers, loaded with
   // the slot from the command or from the burst just granted.
-  logic [3:0] block_pos;
+  logic [3:0] block_limit;
   logic [4:0] block_left;
   logic [8:0] cmd_src_rem;
   logic [4:0] cmd_len;
@@ -186,11 +223,27 @@ module gro_writer_queue
   always_ff @(posedge clk)
     base_block <= buf_base_block;
 
-  assign block_pos = base_block + cmd_data.dst_off[7:4];
-  assign block_left = 5'd16 - 5'(block_pos);
-  assign cmd_src_rem = src_beats - 9'(skew);
-  assign cmd_len = (dst_beats < 9'(block_left)) ? dst_beats[4:0] : block_left;
-  assign cmd_reads = (cmd_src_rem < 9'(cmd_len)) ? cmd_src_rem[4:0] : cmd_len;
+  // first burst, the smaller of the beats and the block's room. The burst for len_high plus 0,
+  // 1 or 2 beats needs only the length's high bits and the block, and the extra counts pick
+  // among the three for both the length and the reads.
+  logic [2:0][4:0] block_beats;
+  logic [2:0]      block_fits;
+  logic [2:0][4:0] block_burst;
+
+  assign block_limit = ~(base_block + cmd_data.dst_off[7:4]);
+  assign block_left = 5'(block_limit) + 5'd1;
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      block_beats[k] = 5'(len_high[3:0]) + 5'(k);
+      block_fits[k] = len_high[7:4] == 4'd0 && block_beats[k] <= 5'(block_limit);
+      block_burst[k] = block_fits[k] ? block_beats[k] : block_left;
+    end
+  end
+
+  assign cmd_src_rem = len_plus[src_extra];
+  assign cmd_len = block_burst[dst_extra];
+  assign cmd_reads = block_burst[read_extra];
   assign rem_after = slot_rem - 9'(data_len);
   assign src_after = (slot_src_rem > 9'(data_len)) ? slot_src_rem - 9'(data_len) : 9'd0;
   assign len_after = (rem_after < 9'd16) ? rem_after[4:0] : 5'd16;
@@ -199,18 +252,32 @@ module gro_writer_queue
 
   // every beat of the MSDU must be in the ring before the first burst, since the write frees them
   // all. The check is registered from ring counters a cycle old, which can only delay it.
-  logic [7:0] cmd_last;
-  logic [7:0] last_next;
-  logic [7:0] cmd_span;
   logic [7:0] slot_span;
   logic [8:0] held_beats;
   logic       data_ready;
 
-  assign cmd_last = cmd_data.ring_start + cmd_data.nbeats - 8'd1;
-  assign last_next = accept_write ? cmd_last : slot_last_beat;
-  assign cmd_span = cmd_last - free_count[7:0];
-  assign slot_span = slot_last_beat - free_count[7:0];
+  assign slot_span = slot_ring_end + ~free_count[7:0];
   assign held_beats = commit_count - free_count;
+
+  // A new write's beats are all held when the ring beat past its end lies between free + 1 and
+  // free + held, read around the ring. The bounds come from the counters alone, so the command
+  // only meets two compares.
+  logic [7:0] held_first;
+  logic [7:0] held_last;
+  logic       held_wraps;
+  logic [7:0] cmd_ring_end;
+  logic       past_first;
+  logic       before_last;
+  logic       cmd_held;
+
+  assign held_first = free_count[7:0] + 8'd1;
+  assign held_last = free_count[7:0] + held_beats[7:0];
+  assign cmd_ring_end = cmd_data.ring_start + cmd_data.nbeats;
+  assign held_wraps = held_last < held_first;
+  assign past_first = cmd_ring_end >= held_first;
+  assign before_last = cmd_ring_end <= held_last;
+  assign cmd_held = held_beats[8] || (held_beats != 9'd0 && (held_wraps ? past_first || before_last
+                                                                         : past_first && before_last));
 
   // A grant is counted a cycle after its burst is taken and the count here is a cycle older, so
   // up to two bursts are missing from it. Below 30 keeps 32 in flight at most.
@@ -219,7 +286,7 @@ module gro_writer_queue
       data_ready <= 1'b0;
       room_for_burst <= 1'b0;
     end else begin
-      data_ready <= accept_write ? {1'b0, cmd_span} < held_beats : {1'b0, slot_span} < held_beats;
+      data_ready <= accept_write ? cmd_held : {1'b0, slot_span} < held_beats;
       room_for_burst <= 6'(aw_count - b_count) < 6'd30;
     end
   end
@@ -233,7 +300,7 @@ module gro_writer_queue
     end else begin
       if (accept_write) begin
         slot_valid <= 1'b1;
-        ring_expect <= cmd_data.ring_start + cmd_data.nbeats;
+        ring_expect <= cmd_ring_end;
       end else if (slot_done) begin
         slot_valid <= 1'b0;
       end
@@ -249,9 +316,20 @@ module gro_writer_queue
     .gated_clk (slot_clk)
   );
 
+  // The gate opens for an accepted write or for a grant, which never fall in the same cycle, so
+  // the registered grant picks the inputs and the late command valid reaches only the gate.
   always_ff @(posedge slot_clk) begin
-    if (accept_write) begin
-      slot_hi <= cmd_data.ring_start + cmd_data.src_off[11:4] + 8'(skew);
+    if (data_grant) begin
+      slot_hi <= slot_hi + 8'(data_len);
+      slot_lo <= slot_shift != 4'd15;
+      slot_src_rem <= src_after;
+      slot_rem <= rem_after;
+      data_len <= len_after;
+      data_reads <= reads_after;
+      slot_dst_beat <= slot_dst_beat + 12'(data_len);
+      slot_first <= 1'b0;
+    end else begin
+      slot_hi <= first_hi;
       slot_lo <= skew;
       slot_src_rem <= cmd_src_rem;
       slot_rem <= dst_beats;
@@ -261,19 +339,10 @@ module gro_writer_queue
       slot_buf_id <= cmd_data.buf_id;
       slot_first <= 1'b1;
       slot_start <= dst_low;
-      slot_end <= dst_span[3:0];
+      slot_end <= dst_end;
       slot_shift <= src_low - dst_low - 4'd1;
       slot_nbeats <= cmd_data.nbeats;
-      slot_last_beat <= last_next;
-    end else begin
-      slot_hi <= slot_hi + 8'(data_len);
-      slot_lo <= slot_shift != 4'd15;
-      slot_src_rem <= src_after;
-      slot_rem <= rem_after;
-      data_len <= len_after;
-      data_reads <= reads_after;
-      slot_dst_beat <= slot_dst_beat + 12'(data_len);
-      slot_first <= 1'b0;
+      slot_ring_end <= cmd_ring_end;
     end
   end
 
@@ -354,8 +423,10 @@ module gro_writer_queue
     end
   end
 
-  // completion ring
-  assign ring_next = (ring_slot + 16'd1 == cq_size) ? 16'd0 : ring_slot + 16'd1;
+  // completion ring. The slot after ring_slot has a register of its own, so the full check does
+  // not wait on an increment.
+  assign ring_wrap = ring_after == cq_size;
+  assign ring_next = ring_wrap ? 16'd0 : ring_after;
   assign ring_full = ring_next == cq_cons;
 
   // completion head, registered. The fields reload in the cycle after a grant or an accepted
@@ -474,6 +545,7 @@ module gro_writer_queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_slot <= '0;
+      ring_after <= 16'd1;
       ring_phase <= 1'b1;
       cq_full <= 1'b0;
       full_q <= 1'b1;
@@ -484,6 +556,7 @@ module gro_writer_queue
       comp_block <= cq_pop;
       if (cq_pop) begin
         ring_slot <= ring_next;
+        ring_after <= ring_wrap ? 16'd1 : ring_after + 16'd1;
         if (ring_next == 16'd0)
           ring_phase <= !ring_phase;
       end
@@ -540,6 +613,10 @@ module gro_writer_queue
     if (rst_n && reset_seen) begin
       assert (!(accept_write && slot_valid))
         else $error("write command taken while a write is in progress");
+      assert (!(accept_write && data_grant))
+        else $error("write command taken in a grant cycle");
+      assert (ring_after == ring_slot + 16'd1)
+        else $error("completion ring's next slot register differs from its slot");
       assert (!(accept_done && cq_count == CW'(CQ_DEPTH)))
         else $error("completion queue overflows");
       assert (!(accept_write && cmd_data.ring_start != ring_expect))

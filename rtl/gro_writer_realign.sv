@@ -161,11 +161,15 @@ module gro_writer_realign #(
   end
 
   for (genvar i = 0; i < W_DEPTH; i++) begin : g_entry
+    logic above;
     logic move;
     logic fill;
     logic entry_clk;
 
-    assign move = wq_pop && 32'(wq_count) > i + 1;
+    // A move needs the entry above to be full and a fill then goes higher, so the count alone
+    // picks the input and the late W ready reaches only the gate.
+    assign above = 32'(wq_count) > i + 1;
+    assign move = wq_pop && above;
     assign fill = r2_valid && 32'(wq_count) - 32'(wq_pop) == i;
 
     gro_slice_gate u_gate (
@@ -181,9 +185,9 @@ module gro_writer_realign #(
 
     if (i < W_DEPTH - 1) begin : g_move
       always_ff @(posedge entry_clk) begin
-        data <= move ? wq_data[i + 1] : new_data;
-        strb <= move ? wq_strb[i + 1] : r2_strb;
-        last <= move ? wq_last[i + 1] : r2_last;
+        data <= above ? wq_data[i + 1] : new_data;
+        strb <= above ? wq_strb[i + 1] : r2_strb;
+        last <= above ? wq_last[i + 1] : r2_last;
       end
     end else begin : g_fill
       always_ff @(posedge entry_clk) begin
@@ -218,6 +222,15 @@ module gro_writer_realign #(
     if (rst_n && reset_seen) begin
       assert (!(r2_valid && !wq_pop && wq_count == CW'(W_DEPTH)))
         else $error("W queue overflows");
+    end
+  end
+
+  for (genvar i = 0; i < W_DEPTH; i++) begin : g_entry_check
+    always @(posedge clk) begin
+      if (rst_n && reset_seen) begin
+        assert (!(g_entry[i].fill && g_entry[i].above))
+          else $error("W queue entry %0d filled below a full entry", i);
+      end
     end
   end
 
