@@ -85,8 +85,19 @@ module gro_parser
   logic dropping;
   logic first;
 
+  // keep runs from nibble ands, which keep holds as a tree instead of a chain of 16
+  (* keep *) logic [3:0] keep_nibble;
+
+  for (genvar n = 0; n < 4; n++) begin : g_keep_nibble
+    assign keep_nibble[n] = &s_axis_tkeep[4*n +: 4];
+  end
+
   for (genvar i = 0; i < 16; i++) begin : g_keep_run
-    assign keep_run[i] = &s_axis_tkeep[i:0];
+    if (i < 4) begin : g_first
+      assign keep_run[i] = &s_axis_tkeep[i:0];
+    end else begin : g_later
+      assign keep_run[i] = (&keep_nibble[i/4-1:0]) & (&s_axis_tkeep[i:4*(i/4)]);
+    end
   end
 
   // header compares run ahead of the register on every beat, as if it opened an msdu,
@@ -104,9 +115,11 @@ module gro_parser
 
   // only a full beat that is not the last can open a barrier wait. the ip terms are decoded ahead
   // of the register to keep them off the stall, which reaches every enable behind take, and the
-  // llc/snap compare, the longest input path, is left to in_type[0].
-  assign wire_barrier = ((wire_type[1] & wire_type[3] & wire_type[5]) | (wire_type[2] & wire_type[4]
-                         & wire_type[6])) & ~s_axis_tlast & (&s_axis_tkeep);
+  // llc/snap compare, the longest input path, is left to in_type[0]. the full keep and the last
+  // flag are left to in_full and in_last, which the stall takes straight from their registers.
+  assign wire_barrier = (wire_type[1] & (s_axis_tdata[71:68] == 4'd4) & (s_axis_tdata[67:64] >= 4'd5)
+                         & wire_type[5])
+                      | (wire_type[2] & (s_axis_tdata[71:68] == 4'd6) & wire_type[6]);
 
   // loaded whenever free, so s_axis_tvalid does not fan out to the data flops
   always_ff @(posedge clk) begin
@@ -128,7 +141,7 @@ module gro_parser
 
   // tready falls with the core reset itself, so no beat is taken in the cycle it is asserted.
   // a barrier msdu waits here with tready low until the slices have drained.
-  assign stall = in_valid & first & ~dropping & in_type[0] & in_barrier & ~released;
+  assign stall = in_valid & first & ~dropping & in_type[0] & in_barrier & ~in_last & in_full & ~released;
   assign s_axis_tready = credit & run & rst_n & ~hold & ~stall;
   assign accept = s_axis_tvalid & s_axis_tready;
   assign take = in_valid & ~hold & ~stall;
