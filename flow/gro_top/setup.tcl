@@ -32,6 +32,12 @@ set tie_pins {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 set split_block_inputs BUFx4_ASAP7_75t_L
 # port buffers, placed toward their logic
 set resize_extra flow/gro_top/resize.tcl
+
+# Slew repair aims 15% under the limit, as in the slice, and runs again on the final global route:
+# top global route 12 ended with slew misses on long nets up to 515.7 ps against 320 ps, which the
+# route ECO then had to repair on the routed part (195 buffers on 251 nets in top route 6).
+set repair_design_options {-slew_margin 15}
+set repair_design_after_route 1
 set min_layer M2
 set max_layer M7
 
