@@ -20,11 +20,16 @@ foreach macro $macros {
 set timing_view 1
 source $platform/setRC.tcl
 if {$stage eq "6_final"} {
+  # Timed on the session's own extraction, the FF view's capture clock at out_credit read
+  # 119.3 ps, against 162.5 ps with the same parasitics written and read back after the SDC, and
+  # the view gave out_ready 70 ps too little hold. So the parasitics are read back.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/${top}_[string tolower $corner].spef
   set ::clock_tree_built 1
   read_sdc $sdc_func
   set_propagated_clock [all_clocks]
+  read_spef $out/${top}_[string tolower $corner].spef
 } elseif {$stage eq "4_place"} {
   read_sdc $sdc_func
   estimate_parasitics -placement
