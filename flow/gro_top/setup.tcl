@@ -24,7 +24,12 @@ set west_units {gro_parser gro_spine}
 set east_units {gro_writer}
 
 # placement
+# The router left its markers on M2 to M4 over the writer's core and the register bank, where
+# the cells stood at the placer's density with no gap between them (top route 6). They are now
+# padded by two sites in global placement and one in legalization, and placed for routability.
 set place_density 0.60
+set place_options {-routability_driven -pad_left 2 -pad_right 2}
+set place_padding 1
 # A single tie cell drove 159 inputs across the top, and sign-off read 5.5 ns of slew on its net
 # (top route 3's database).
 set tie_pins {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}

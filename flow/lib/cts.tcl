@@ -6,6 +6,7 @@ source flow/$level/route.tcl
 set out $::env(OUT)
 
 read_db $out/4_place.odb
+source flow/lib/padding.tcl
 source flow/lib/read_corners.tcl
 read_sdc $sdc_func
 set_dont_use $dont_use

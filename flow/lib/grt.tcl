@@ -6,6 +6,7 @@ source flow/$level/route.tcl
 set out $::env(OUT)
 
 read_db $out/5_cts.odb
+source flow/lib/padding.tcl
 source flow/lib/read_corners.tcl
 set ::clock_tree_built 1
 read_sdc $sdc_func

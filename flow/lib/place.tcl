@@ -4,6 +4,7 @@ source flow/$level/setup.tcl
 set out $::env(OUT)
 
 read_db $out/3_pdn.odb
+source flow/lib/padding.tcl
 source flow/lib/read_timing.tcl
 read_sdc $sdc_func
 set_dont_use $dont_use
@@ -15,8 +16,9 @@ source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
 # cells first, then the pins against them, then cells again
-global_placement -skip_io -density $place_density
+if {![info exists place_options]} { set place_options {} }
+global_placement -skip_io -density $place_density {*}$place_options
 source flow/$level/pins.tcl
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density {*}$place_options
 
 write_db $out/4_1_global.odb

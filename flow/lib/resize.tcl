@@ -6,6 +6,7 @@ set out $::env(OUT)
 # Chains are stitched in a session of their own, before any parasitics are estimated, since
 # the stitch removes the ties that held the scan outputs low.
 read_db $out/4_1_global.odb
+source flow/lib/padding.tcl
 source flow/lib/read_timing.tcl
 read_sdc $sdc_func
 set_dont_use $dont_use

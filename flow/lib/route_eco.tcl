@@ -30,6 +30,7 @@ if {$active && [info exists sdc_shift]} {
     >@ stdout 2>@ stderr
 }
 read_db $out/$from.odb
+source flow/lib/padding.tcl
 if {!$active} {
   write_db $out/6_2_eco_route.odb
   exit
