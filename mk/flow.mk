@@ -71,24 +71,14 @@ $(PD)/%/6_2_route.odb: $(PD)/%/6_1_grt.odb flow/lib/route.tcl
 $(PD)/%/6_2_route.spef: $(PD)/%/6_2_route.odb flow/lib/extract.tcl
 	$(call STAGE,$*,extract)
 
-# The top's route runs in two parts with the route ECO between them (flow/gro_top/route.tcl): the
-# first part's passes, its extraction, the ECO on it, and the resumed part, which routes the ECO's
-# nets and repairs the markers. Each writes a database of its own and a log of its own.
-TOP_STAGE = $(1) LEVEL=gro_top OUT=$(PD)/gro_top $(OPENROAD) flow/lib/$(2).tcl 2>&1 | tee $(PD)/gro_top/$(3).log; \
-	test $${PIPESTATUS[0]} -eq 0
-$(PD)/gro_top/6_2_route_part.odb: $(PD)/gro_top/6_1_grt.odb flow/lib/route.tcl flow/gro_top/route.tcl
-	$(call TOP_STAGE,ROUTE_PART=1,route,route_part)
-$(PD)/gro_top/6_2_route_part.spef: $(PD)/gro_top/6_2_route_part.odb flow/lib/extract.tcl
-	$(call TOP_STAGE,EXTRACT_FROM=6_2_route_part,extract,extract_part)
-$(PD)/gro_top/6_2_route_part_eco.odb: $(PD)/gro_top/6_2_route_part.odb $(PD)/gro_top/6_2_route_part.spef \
-	flow/lib/route_eco.tcl flow/lib/port_clock.tcl flow/lib/shift_hold.tcl flow/gro_top/route.tcl flow/gro_top/clock.tcl \
-	constraints/gro_top.func.sdc constraints/gro_top.shift.sdc
-	$(call TOP_STAGE,ROUTE_ECO_FROM=6_2_route_part,route_eco,route_part_eco)
-$(PD)/gro_top/6_2_route.odb: $(PD)/gro_top/6_2_route_part_eco.odb flow/lib/route.tcl
-	$(call TOP_STAGE,ROUTE_STEPPED=1 ROUTE_RESUME=1 ROUTE_RESUME_FROM=6_2_route_part_eco,route,route_resume)
+# The top's route runs a pass at a time (flow/gro_top/route.tcl), so that a session can stop it
+# between passes and a later one resume it (ROUTE_RESUME=1).
+$(PD)/gro_top/6_2_route.odb: $(PD)/gro_top/6_1_grt.odb flow/lib/route.tcl flow/gro_top/route.tcl
+	ROUTE_STEPPED=1 LEVEL=gro_top OUT=$(PD)/gro_top $(OPENROAD) flow/lib/route.tcl 2>&1 | tee $(PD)/gro_top/route.log; \
+		test $${PIPESTATUS[0]} -eq 0
 
 # ECO on the routed database (port register clocks, hold), routed again and extracted again; a
-# level that sets no route_eco, or runs it between its route's parts, passes its routed database on
+# level that sets no route_eco passes its routed database on
 $(PD)/%/6_2_eco_route.odb: $(PD)/%/6_2_route.odb $(PD)/%/6_2_route.spef flow/lib/route_eco.tcl flow/lib/port_clock.tcl flow/lib/shift_hold.tcl \
 	flow/%/route.tcl flow/%/clock.tcl constraints/%.func.sdc constraints/%.shift.sdc
 	$(call STAGE,$*,route_eco)

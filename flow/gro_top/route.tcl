@@ -10,13 +10,10 @@ set grt_options {-allow_congestion}
 set grt_keep_clock_routes 1
 # hold repair reads the clock network's parasitics from the first route and the data nets' estimate
 set grt_hold_clock_routes 1
-# The route runs in two parts (mk/flow.mk), since in one piece it outlasts a working session (top
-# route 5: four passes in 5 h 05 min at twelve threads). The ECO for port register clocks and hold
-# (flow/lib/route_eco.tcl) works on the first part, and the second part routes what it changed.
-set route_eco part
-# passes in the first part, so that the part and the ECO end within a session: in top route 6 at
-# twelve threads, passes 0 and 1 took 1 h 18 min and 1 h 56 min (36,470 and 6,873 markers)
-set route_part_passes 2
+# The ECO runs on the finished route and routes again only the nets it changed. Run between the
+# parts of top route 6 instead, it left 3,041 more nets without wires for the resumed part, whose
+# first pass ended with 29,026 markers where the first part had left 6,873.
+set route_eco 1
 # The ECO's slow-corner limit for register clock pin slew: sign-off's limit is 60 ps at TT, and on
 # global route 12 the slow corner read 1.02 to 1.16 times TT on the pins near or over it.
 set clock_slew_limit 57.0
