@@ -35,13 +35,20 @@ foreach module $kept_units {
   setattr -mod -set keep_hierarchy 1 "${module}\$*"
 }
 
-# generic synthesis
-synth -top $top -flatten -run :fine
-synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-opt_clean -purge
+# Flops with keep are split into single bits before synthesis, because wreduce folds the repeated
+# bits of one flop (pair_valid <= {2{bus_valid}}) whatever its attributes. opt_merge leaves them apart.
+simplemap t:\$*dff* a:keep %i
 
-# Register names are kept on the flop cells so that equivalence can pair them.
+# generic synthesis
+# Read ports stay asynchronous, because memory_dff would fold the address registers (tag_head,
+# check_memory) into them and memory_map would then bring each back as an unnamed copy.
+synth -top $top -flatten -nordff -run :fine
+synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# Flops are named from their register bits before the purge, which keeps only the port name of a
+# net (hdr_data for pair_hdr_data).
 yosys rename -wire t:\$_*DFF*
+opt_clean -purge
 
 # flops, then logic
 set dont_use_args {}
