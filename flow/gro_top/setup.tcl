@@ -11,6 +11,7 @@ set sdc_shift constraints/gro_top.shift.sdc
 
 # synthesis
 set clock_period 888
+set register_names 1
 
 # floorplan
 set column_utilization 0.54

@@ -35,20 +35,34 @@ foreach module $kept_units {
   setattr -mod -set keep_hierarchy 1 "${module}\$*"
 }
 
-# Flops with keep are split into single bits before synthesis, because wreduce folds the repeated
-# bits of one flop (pair_valid <= {2{bus_valid}}) whatever its attributes. opt_merge leaves them apart.
-simplemap t:\$*dff* a:keep %i
+# A level that sets register_names keeps its RTL register names on the flops, for the rtl check.
+# The slice's signed-off layout comes from the former order of these steps, which ABC maps
+# differently (515 more logic cells), so it leaves them as they were.
+if {![info exists register_names]} {
+  set register_names 0
+}
+
+# Flops with keep are split into single bits first, because wreduce folds the repeated bits of
+# one flop (pair_valid <= {2{bus_valid}}) whatever its attributes. opt_merge leaves them apart.
+if {$register_names} {
+  simplemap t:\$*dff* a:keep %i
+}
 
 # generic synthesis
-# Read ports stay asynchronous, because memory_dff would fold the address registers (tag_head,
-# check_memory) into them and memory_map would then bring each back as an unnamed copy.
-synth -top $top -flatten -nordff -run :fine
+# Read ports stay asynchronous where names are kept, because memory_dff would fold the address
+# registers (tag_head, check_memory) into them and memory_map would bring each back unnamed.
+synth -top $top -flatten {*}[expr {$register_names ? "-nordff" : ""}] -run :fine
 synth -top $top -run fine: -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 
-# Flops are named from their register bits before the purge, which keeps only the port name of a
-# net (hdr_data for pair_hdr_data).
-yosys rename -wire t:\$_*DFF*
-opt_clean -purge
+# Flops are named from their register bits, before the purge where names are kept, since the
+# purge leaves only a net's port name (hdr_data for pair_hdr_data).
+if {$register_names} {
+  yosys rename -wire t:\$_*DFF*
+  opt_clean -purge
+} else {
+  opt_clean -purge
+  yosys rename -wire t:\$_*DFF*
+}
 
 # flops, then logic
 set dont_use_args {}
