@@ -316,13 +316,11 @@ module gro_regs_bank (
   logic [15:0]  queue_size;
   logic [15:0]  queue_cons;
   logic [15:0]  queue_prod;
-  logic [127:0] entry_addr;
 
   assign queue_base = cq_base[queue];
   assign queue_size = cq_size[queue];
   assign queue_cons = cq_cons[queue];
   assign queue_prod = cq_prod[queue];
-  assign entry_addr = laddr[entry];
 
   always_comb begin
     local_rdata = '0;
@@ -362,15 +360,15 @@ module gro_regs_bank (
   // registered on its own and the result crosses the die in the next cycle.
   logic [31:0] table_rdata;
 
+  // one and-or term for each of the 32 address words
   always_comb begin
-    case (field)
-      3'd0: table_rdata = entry_addr[31:0];
-      3'd1: table_rdata = entry_addr[63:32];
-      3'd2: table_rdata = entry_addr[95:64];
-      3'd3: table_rdata = entry_addr[127:96];
-      3'd4: table_rdata = {30'd0, laddr_v6[entry], laddr_valid[entry]};
-      default: table_rdata = '0;
-    endcase
+    table_rdata = '0;
+    for (int e = 0; e < 8; e++) begin
+      for (int w = 0; w < 4; w++)
+        table_rdata = table_rdata | ({32{entry == 3'(e) && field == 3'(w)}} & laddr[e][32 * w +: 32]);
+    end
+    if (field == 3'd4)
+      table_rdata[1:0] = {laddr_v6[entry], laddr_valid[entry]};
   end
 
   // status words, with the slices' bist state read just before
@@ -672,12 +670,17 @@ module gro_regs_bank (
   // behind clock gates that also open for the reset
   logic        clear;
   logic [31:0] value;
+  logic [31:0] value_n;
   logic        load_word;
   logic [3:0]  load_queue;
   logic [7:0]  load_entry;
 
   assign clear = !rst_n;
   assign value = clear ? 32'd0 : merged;
+
+  // Words that leave the block are held inverted. The kit's only flop has an inverted output, so
+  // a word held true needs an inverter on every bit of its port, 1,024 of them for the table.
+  assign value_n = ~value;
   assign load_word = local_write && !cq_region && !laddr_region && !window_region;
 
   always_comb begin
@@ -690,10 +693,12 @@ module gro_regs_bank (
   end
 
   // narrow control words
-  logic [7:0]  buf_base_high;
-  logic [7:0]  free_base_high;
-  logic [31:0] buf_base_low;
-  logic [31:0] free_base_low;
+  logic [7:0]  buf_base_high_n;
+  logic [7:0]  free_base_high_n;
+  logic [31:0] buf_base_low_n;
+  logic [31:0] free_base_low_n;
+  logic [15:0] free_size_n;
+  logic [15:0] free_prod_n;
 
   always_ff @(posedge clk) begin
     if (clear || (load_word && word == A_CTRL)) begin
@@ -704,10 +709,10 @@ module gro_regs_bank (
       age_limit <= clear ? 4'd4 : merged[3:0];
     end
     if (clear || (load_word && word == A_BUF_BASE_HI)) begin
-      buf_base_high <= value[7:0];
+      buf_base_high_n <= value_n[7:0];
     end
     if (clear || (load_word && word == A_FREE_BASE_HI)) begin
-      free_base_high <= value[7:0];
+      free_base_high_n <= value_n[7:0];
     end
     if (clear || (load_word && word == A_WIN_SEL)) begin
       window_sel <= value[4:0];
@@ -760,31 +765,34 @@ module gro_regs_bank (
   end
 
   always_ff @(posedge word_clk[1]) begin
-    buf_base_low <= value;
+    buf_base_low_n <= value_n;
   end
 
   always_ff @(posedge word_clk[2]) begin
-    free_base_low <= value;
+    free_base_low_n <= value_n;
   end
 
-  assign buf_base = {buf_base_high, buf_base_low};
-  assign free_base = {free_base_high, free_base_low};
+  assign buf_base = ~{buf_base_high_n, buf_base_low_n};
+  assign free_base = ~{free_base_high_n, free_base_low_n};
 
   always_ff @(posedge word_clk[3]) begin
-    free_size <= value[15:0];
+    free_size_n <= value_n[15:0];
   end
 
   always_ff @(posedge word_clk[4]) begin
-    free_prod <= value[15:0];
+    free_prod_n <= value_n[15:0];
   end
+
+  assign free_size = ~free_size_n;
+  assign free_prod = ~free_prod_n;
 
   // completion rings
   for (genvar i = 0; i < 4; i++) begin : g_queue
     logic [3:0]  queue_clk;
-    logic [31:0] base_low;
-    logic [7:0]  base_high;
-    logic [15:0] size;
-    logic [15:0] cons;
+    logic [31:0] base_low_n;
+    logic [7:0]  base_high_n;
+    logic [15:0] size_n;
+    logic [15:0] cons_n;
 
     for (genvar f = 0; f < 4; f++) begin : g_field
       gro_slice_gate u_gate (
@@ -796,24 +804,24 @@ module gro_regs_bank (
     end
 
     always_ff @(posedge queue_clk[0]) begin
-      base_low <= value;
+      base_low_n <= value_n;
     end
 
     always_ff @(posedge queue_clk[1]) begin
-      base_high <= value[7:0];
+      base_high_n <= value_n[7:0];
     end
 
     always_ff @(posedge queue_clk[2]) begin
-      size <= value[15:0];
+      size_n <= value_n[15:0];
     end
 
     always_ff @(posedge queue_clk[3]) begin
-      cons <= value[15:0];
+      cons_n <= value_n[15:0];
     end
 
-    assign cq_base[i] = {base_high, base_low};
-    assign cq_size[i] = size;
-    assign cq_cons[i] = cons;
+    assign cq_base[i] = ~{base_high_n, base_low_n};
+    assign cq_size[i] = ~size_n;
+    assign cq_cons[i] = ~cons_n;
   end
 
   // local address table
@@ -823,7 +831,7 @@ module gro_regs_bank (
     logic       v6;
 
     for (genvar w = 0; w < 4; w++) begin : g_word
-      logic [31:0] address;
+      logic [31:0] address_n;
 
       gro_slice_gate u_gate (
         .clk       (clk),
@@ -833,10 +841,10 @@ module gro_regs_bank (
       );
 
       always_ff @(posedge entry_clk[w]) begin
-        address <= value;
+        address_n <= value_n;
       end
 
-      assign laddr[i][32 * w +: 32] = address;
+      assign laddr[i][32 * w +: 32] = ~address_n;
     end
 
     always_ff @(posedge clk) begin
@@ -864,11 +872,17 @@ module gro_regs_bank (
   logic         slice_capture;
   logic [2:0]   slice_word;
   logic [255:0] access_word;
+  logic         host_any;
+  logic [31:0]  fill;
 
   assign access_capture = (state == ACCESS) && access_done && access_read;
   assign slice_capture = retire && (open_step[0] >= W_DATA_IN);
   assign slice_word = open_step[0][2:0] - 3'd4;
   assign access_word = {128'd0, access_rdata};
+
+  // A host write and a slice capture fall in different states, so one word bus serves both
+  assign host_any = clear || (local_write && window_region);
+  assign fill = host_any ? value : op_rdata[window_slice];
 
   for (genvar i = 0; i < 8; i++) begin : g_window
     logic        host_load;
@@ -887,10 +901,8 @@ module gro_regs_bank (
     );
 
     always_ff @(posedge window_clk) begin
-      if (host_load) begin
-        data <= value;
-      end else if (slice_load) begin
-        data <= op_rdata[window_slice];
+      if (host_load || slice_load) begin
+        data <= fill;
       end else begin
         data <= access_word[32 * i +: 32];
       end

@@ -31,6 +31,8 @@ module gro_regs_test (
   logic         bist_we;
   logic [7:0]   bist_addr;
   logic [127:0] bist_wdata;
+  logic [2:0]   read_macro;
+  logic [127:0] selected;
 
   gro_mbist #(
     .MEMS  (5),
@@ -50,8 +52,20 @@ module gro_regs_test (
     .t_we      (bist_we),
     .t_addr    (bist_addr),
     .t_wdata   (bist_wdata),
-    .t_rdata   (tst_rdata)
+    .t_rdata   ({5{selected}})
   );
+
+  // One read select serves the bist check and the window, which never run together. It is a
+  // register, loaded with the macro that bist reads and otherwise with the window's select,
+  // which the bank holds through an access.
+  always_ff @(posedge clk) begin
+    read_macro <= access_macro;
+    for (int m = 0; m < 5; m++)
+      if (bist_ce[m])
+        read_macro <= 3'(m);
+  end
+
+  assign selected = tst_rdata[read_macro];
 
   // window access, an optional write and then an optional read, with the select, address and
   // data held by the bank until access_done
@@ -64,7 +78,6 @@ module gro_regs_test (
 
   state_t       state;
   logic [4:0]   window_ce;
-  logic [127:0] selected;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -105,7 +118,6 @@ module gro_regs_test (
   assign access_done = (state == CAPTURE) || (state == WRITE && !access_read);
 
   // read data is valid in the capture cycle only, and the free-buffer cache is 64 bits wide
-  assign selected = tst_rdata[access_macro];
   assign access_rdata[63:0] = selected[63:0];
   assign access_rdata[127:64] = (access_macro == 3'd4) ? 64'd0 : selected[127:64];
 
@@ -115,5 +127,22 @@ module gro_regs_test (
   assign tst_we = bist_busy ? bist_we : (state == WRITE);
   assign tst_addr = bist_busy ? bist_addr : access_addr;
   assign tst_wdata = bist_busy ? bist_wdata : access_wdata;
+
+  // checks wait until the core reset has acted, because before the first edge even the
+  // synchronized reset is unknown
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk)
+    if (!rst_n)
+      reset_seen <= 1'b1;
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!(bist_busy && state != IDLE))
+        else $error("window access to a top macro while bist runs");
+      assert (!(state == CAPTURE && read_macro != access_macro))
+        else $error("window read taken from another macro");
+    end
+  end
 
 endmodule
