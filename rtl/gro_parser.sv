@@ -20,17 +20,17 @@ module gro_parser
   input  logic [7:0][127:0] laddr,
 
   output logic              bus_valid,
-  output logic [127:0]      bus_data,
-  output logic [15:0]       bus_keep,
+  output logic [127:0]      bus_data_n,
+  output logic [15:0]       bus_keep_n,
   output logic              bus_last,
-  output logic [15:0]       bus_tcp_mask,
-  output logic [15:0]       bus_pay_mask,
+  output logic [15:0]       bus_tcp_mask_n,
+  output logic [15:0]       bus_pay_mask_n,
   output logic              bus_err,
   output logic              bus_own_valid,
   output logic [1:0]        bus_own,
 
   output logic [3:0]        hdr_valid,
-  output gro_hdr_t [3:0]    hdr_data,
+  output gro_hdr_t [3:0]    hdr_data_n,
 
   output logic              drain,
   input  logic [3:0]        drained,
@@ -640,9 +640,12 @@ module gro_parser
     end
   end
 
+  // The descriptor and the beat bus leave inverted, straight from the flops' inverted outputs,
+  // and the spine registers them as they come. The kit's only flop has an inverted output, so a
+  // true bus would need an inverter on every bit at both ends.
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      hdr_data[k] = desc;
+      hdr_data_n[k] = ~desc;
     end
   end
 
@@ -731,6 +734,11 @@ module gro_parser
     end
   end
 
+  logic [127:0] bus_data;
+  logic [15:0]  bus_keep;
+  logic [15:0]  bus_tcp_mask;
+  logic [15:0]  bus_pay_mask;
+
   always_ff @(posedge clk) begin
     bus_data <= in_data;
     bus_keep <= keep_sent;
@@ -738,6 +746,11 @@ module gro_parser
     bus_pay_mask <= pay_mask;
     bus_own <= owner_now;
   end
+
+  assign bus_data_n = ~bus_data;
+  assign bus_keep_n = ~bus_keep;
+  assign bus_tcp_mask_n = ~bus_tcp_mask;
+  assign bus_pay_mask_n = ~bus_pay_mask;
 
   assign idle = ~in_valid & first & ~dropping & ~bus_valid & ~(|hdr_valid) & ~hold & ~released;
 

@@ -172,16 +172,16 @@ module gro_top
   logic              parser_tready;
   logic              credit;
   logic              bus_valid;
-  logic [127:0]      bus_data;
-  logic [15:0]       bus_keep;
+  logic [127:0]      bus_data_n;
+  logic [15:0]       bus_keep_n;
   logic              bus_last;
-  logic [15:0]       bus_tcp_mask;
-  logic [15:0]       bus_pay_mask;
+  logic [15:0]       bus_tcp_mask_n;
+  logic [15:0]       bus_pay_mask_n;
   logic              bus_err;
   logic              bus_own_valid;
   logic [1:0]        bus_own;
   logic [3:0]        bus_hdr_valid;
-  gro_hdr_t [3:0]    bus_hdr_data;
+  gro_hdr_t [3:0]    bus_hdr_data_n;
   logic              parser_drain;
   logic              drain;
 
@@ -199,16 +199,16 @@ module gro_top
     .laddr_v6      (laddr_v6),
     .laddr         (laddr),
     .bus_valid     (bus_valid),
-    .bus_data      (bus_data),
-    .bus_keep      (bus_keep),
+    .bus_data_n    (bus_data_n),
+    .bus_keep_n    (bus_keep_n),
     .bus_last      (bus_last),
-    .bus_tcp_mask  (bus_tcp_mask),
-    .bus_pay_mask  (bus_pay_mask),
+    .bus_tcp_mask_n (bus_tcp_mask_n),
+    .bus_pay_mask_n (bus_pay_mask_n),
     .bus_err       (bus_err),
     .bus_own_valid (bus_own_valid),
     .bus_own       (bus_own),
     .hdr_valid     (bus_hdr_valid),
-    .hdr_data      (bus_hdr_data),
+    .hdr_data_n    (bus_hdr_data_n),
     .drain         (parser_drain),
     .drained       (drained),
     .quiet         (quiet),
@@ -237,16 +237,16 @@ module gro_top
     .clk           (clk),
     .rst_n         (core_rst_n),
     .bus_valid     (bus_valid),
-    .bus_data      (bus_data),
-    .bus_keep      (bus_keep),
+    .bus_data_n    (bus_data_n),
+    .bus_keep_n    (bus_keep_n),
     .bus_last      (bus_last),
-    .bus_tcp_mask  (bus_tcp_mask),
-    .bus_pay_mask  (bus_pay_mask),
+    .bus_tcp_mask_n (bus_tcp_mask_n),
+    .bus_pay_mask_n (bus_pay_mask_n),
     .bus_err       (bus_err),
     .bus_own_valid (bus_own_valid),
     .bus_own       (bus_own),
     .bus_hdr_valid (bus_hdr_valid),
-    .bus_hdr_data  (bus_hdr_data),
+    .bus_hdr_data_n (bus_hdr_data_n),
     .in_valid      (in_valid),
     .in_data       (in_data),
     .in_keep       (in_keep),
