@@ -134,6 +134,7 @@ module gro_writer_egress (
         skid_count[q] <= '0;
       end else begin
         logic [8:0] freed_next;
+        logic [8:0] held_next;
         logic       room_idle;
         logic       room_beat;
         beat_valid[q] <= out_valid[q];
@@ -142,9 +143,11 @@ module gro_writer_egress (
         arrived <= arrived + 9'(out_valid[q]);
         freed <= freed_next;
 
-        // ring credit with and without a beat this cycle, picked by the late out_valid
-        room_idle = 9'(arrived - freed_next) <= 9'd240;
-        room_beat = 9'(arrived + 9'd1 - freed_next) <= 9'd240;
+        // Ring credit with and without a beat this cycle, picked by the late out_valid. Beats are
+        // freed only after they arrive, so the count never wraps and one difference serves both.
+        held_next = arrived - freed_next;
+        room_idle = held_next <= 9'd240;
+        room_beat = held_next <= 9'd239;
         out_ready[q] <= out_valid[q] ? room_beat : room_idle;
         if (push)
           tail <= !tail;
@@ -183,6 +186,8 @@ module gro_writer_egress (
           else $error("egress skid buffer of slice %0d overflows", q);
         assert (!(out_valid[q] && 9'(arrived - freed) == 9'd256))
           else $error("egress ring of slice %0d overflows", q);
+        assert (9'(arrived - freed) <= 9'd256)
+          else $error("egress ring of slice %0d frees beats that have not arrived", q);
         assert (head_hot[q] == 4'b0001 << head_bank[q])
           else $error("bank copy of slice %0d differs from its ring position", q);
       end

@@ -205,10 +205,14 @@ module gro_writer_fetch (
     end
   end
 
+  // ids posted ahead of the fetch pointer, read around the ring
+  logic [16:0] prod_ahead;
+
+  assign prod_ahead = 17'(free_prod) - 17'(fetch_ptr);
+
   always_ff @(posedge clk) begin
     if (state == PLAN) begin
-      avail <= (free_prod >= fetch_ptr) ? 17'(free_prod - fetch_ptr)
-                                        : 17'(free_prod) + 17'(free_size) - 17'(fetch_ptr);
+      avail <= prod_ahead[16] ? prod_ahead + 17'(free_size) : prod_ahead;
       to_end <= 17'(free_size) - 17'(fetch_ptr);
       {plan_carry, plan_addr[16:0]} <= 18'(free_base[16:0]) + 18'({fetch_ptr, 1'b0});
       room <= 11'd1024 - cached;
