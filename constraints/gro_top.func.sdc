@@ -73,3 +73,9 @@ set_max_delay 888 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks 
 set_max_delay 888 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
+# The window select is written over APB, and the window data registers load only in later
+# operations, so the select has two cycles to them. The bench checks that none of their loads
+# follows a change of the select by one cycle (tb/gro_tb_inside.sv).
+set_multicycle_path -setup 2 -from [get_cells u_regs.u_bank.window_sel*] -to [get_cells u_regs.u_bank.g_window*data*]
+set_multicycle_path -hold 1 -from [get_cells u_regs.u_bank.window_sel*] -to [get_cells u_regs.u_bank.g_window*data*]

@@ -189,6 +189,46 @@ bind gro_regs_bank gro_tb_status_idle u_tb_idle (
   .idle (status_word[0])
 );
 
+// The top's constraints give the window select two cycles to the window data registers, so
+// none of their loads may follow a change of the select by one cycle.
+module gro_tb_window_select (
+  input logic       clk,
+  input logic       rst_n,
+  input logic [4:0] window_sel,
+  input logic       host_load,
+  input logic       access_capture,
+  input logic       slice_capture
+);
+
+  logic [4:0] select_was;
+  bit         started = 0;
+  longint     loads = 0;
+
+  // sampled between edges, where the design's registers have settled
+  always @(negedge clk) begin
+    if (started && rst_n && (host_load || access_capture || slice_capture)) begin
+      loads++;
+      if (window_sel != select_was)
+        gro_tb.fail($sformatf("window select: data registers load one cycle after the select changed to %0d", window_sel));
+    end
+    select_was <= window_sel;
+    started <= rst_n;
+  end
+
+  final
+    $display("- window select: %0d window data loads checked", loads);
+
+endmodule
+
+bind gro_regs_bank gro_tb_window_select u_tb_window (
+  .clk            (clk),
+  .rst_n          (rst_n),
+  .window_sel     (window_sel),
+  .host_load      (local_write && window_region),
+  .access_capture (access_capture),
+  .slice_capture  (slice_capture)
+);
+
 // The egress block alone, under more pressure than the top puts on it. In the top every slice takes
 // the same broadcast ingress beats in step and only the owner of a beat sends it, so the writer's
 // input carries one slice's beat at a time and the bank picker never meets a tie (the monitor above

@@ -33,28 +33,37 @@ expect_failure buf_base_in_traffic $build/bench/obj/Vgro_tb "written while not i
 # Mutants of the egress bank picker, run with the RTL's own assertions off (as sign-off's mutants
 # are), so that the bench's egress pick monitor must catch them
 mutant() {
-  local name=$1 edit=$2
-  local copy=$work/$name/gro_writer_egress.sv
+  local name=$1 file=$2 edit=$3 message=$4
+  shift 4
+  local copy=$work/$name/$(basename $file)
   mkdir -p $work/$name
-  sed "$edit" rtl/gro_writer_egress.sv > $copy
-  if cmp -s rtl/gro_writer_egress.sv $copy; then
+  sed "$edit" $file > $copy
+  if cmp -s $file $copy; then
     echo "$name: MISSED (the edit did not apply)"
     failed=$((failed + 1))
     return
   fi
-  local sources="rtl/gro_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/gro_pkg.sv$\|^rtl/gro_writer_egress.sv$' | sort | tr '\n' ' ')$copy $(ls rtl/models/*.sv | sort | tr '\n' ' ')"
+  local sources="rtl/gro_pkg.sv $(ls rtl/*.sv | grep -v "^rtl/gro_pkg.sv$\|^$file$" | sort | tr '\n' ' ')$copy $(ls rtl/models/*.sv | sort | tr '\n' ' ')"
   if ! make --no-print-directory bench-build BUILD=$work/$name BENCH_RTL="$sources" > $work/$name/build.log 2>&1; then
     echo "$name: MISSED (no build, see $work/$name/build.log)"
     failed=$((failed + 1))
     return
   fi
-  expect_failure $name $work/$name/bench/obj/Vgro_tb "egress pick:" +test=egress +verilator+noassert
+  expect_failure $name $work/$name/bench/obj/Vgro_tb "$message" "$@"
 }
 
 # the pick among full skid buffers takes the present round-robin pointer instead of the next one
-mutant full_pick_present_pointer \
-  's/u_pick_full (.want(want_full), .first(write_rr_next)/u_pick_full (.want(want_full), .first(write_rr)/'
+mutant full_pick_present_pointer rtl/gro_writer_egress.sv \
+  's/u_pick_full (.want(want_full), .first(write_rr_next)/u_pick_full (.want(want_full), .first(write_rr)/' \
+  "egress pick:" +test=egress +verilator+noassert
 # every level's pick takes the present pointer
-mutant pick_present_pointer 's/\.first(write_rr_next)/.first(write_rr)/'
+mutant pick_present_pointer rtl/gro_writer_egress.sv 's/\.first(write_rr_next)/.first(write_rr)/' \
+  "egress pick:" +test=egress +verilator+noassert
+
+# The window select toggles its top bit in every cycle of a window access, so that the access's
+# capture follows a change of the select, which the top's multicycle path does not allow
+mutant window_select_in_access rtl/gro_regs_bank.sv \
+  's/^      window_sel <= value\[4:0\];$/      window_sel <= value[4:0];\n    end else if (state == ACCESS) begin\n      window_sel <= {~window_sel[4], window_sel[3:0]};/' \
+  "window select:" +test=bist +verilator+noassert
 
 [ $failed -eq 0 ]

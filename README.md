@@ -65,12 +65,12 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its thirteen runs (sign-off's bench takes the first twelve; `test=egress` needs the monitors that `tb/gro_tb_inside.sv` binds inside the design) |
-| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic and two mutants of the egress bank picker, built under `BUILD` (about 20 minutes) |
+| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic, two mutants of the egress bank picker and a window select that changes during a window access, built under `BUILD` (about 30 minutes) |
 | `make cases` | regenerates the directed cases in `tests/cases` from the reference model |
 | `make model` | runs both Murphi models with rumur (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid and placement of a level |
-| `make cts-slice`, `make grt-slice`, `make route-slice` | clock tree, global route and detailed route of the slice (`-top` for the top, whose detailed route runs in two parts with the route ECO between them: port register clocks, clock pin slews, hold and the shift mode's port hold) |
-| `make gds-slice`, `make gds-top` | extraction, the route ECO stage (which passes the route on at both levels: the slice takes none, and the top's ran between its route's parts), extraction again, the SLVT swaps, fill, the final database and the streamed layout |
+| `make cts-slice`, `make grt-slice`, `make route-slice` | clock tree, global route and detailed route of the slice (`-top` for the top, whose detailed route runs a pass at a time so that it can be stopped between passes and resumed with `ROUTE_RESUME=1`) |
+| `make gds-slice`, `make gds-top` | extraction, the route ECO stage (the slice takes none and passes its route on; at the top, port register clocks, clock pin slews, hold and the shift mode's port hold, with the changed nets routed again), extraction again, the SLVT swaps, fill, the final database and the streamed layout |
 | `make abstract-slice` | the slice's LEF, a timing view for each corner and its logic power, from the stage in `SLICE_VIEW_STAGE` |
 | `make ir-top` | static IR drop of the top grid from the bumps |
 | `make power-sources` | writes the bump feed points of the top's grid into its sign-off configuration |
