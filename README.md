@@ -112,7 +112,13 @@ The RTL is frozen at commit a1d3a20, the netlist of top placement 16 and of the 
 Every later change under `rtl/` names its reason in the commit message: a failing path in a
 layout report, a review row or a failing test. Since the freeze, commits 3d6f4e9 and 6af91f2 register the slices'
 answers in the register block and stream a window command's slice operations, for the paths from
-`u_slice0`'s `reg_ack` and `reg_rdata` that top global route 10 reported.
+`u_slice0`'s `reg_ack` and `reg_rdata` that top global route 10 reported. Commits 655a174 and
+6766013 shorten the writer's queue, issue and egress paths and the parser's `in_barrier` that top
+global route 12 reported failing, cycle for cycle as before. Commits 4b11eb6, 66f5526 and 0b54c89
+cut the top's logic from 48,329 to 44,280 cells for sign-off's `size` check, also cycle for cycle:
+registers that drive the register block's, the parser's and the spine's ports are stored
+inverted, since the kit's only allowed flop has an inverted output and each such bit had cost an
+inverter, and read selects and ring compares are shared.
 
 ## Open items
 
@@ -140,10 +146,13 @@ answers in the register block and stream a window command's slice operations, fo
   registers into `u_slice2`). The views understate the slice's input hold constraints: the fast
   view gives `out_ready` 64.5 ps, while the slice alone at FF with its extracted parasitics needs
   133.9 ps there (capture clock at 181.6 ps, 53.8 ps from the pin to the flop, 6.1 ps of library
-  hold). The top's hold repair works on the views and so leaves these misses. The views are
-  written from the slice's functional SDC, whose port budgets count from the flop at the tree's
-  mean arrival; a view from budgets that count from the clock port is the next thing to try, and
-  flat timing must then agree with it.
+  hold). The cause was the abstract stage's timing on its own extraction: in that session the FF
+  view's capture clock at `out_credit` read 119.3 ps, and 162.5 ps with the same parasitics
+  written and read back after the SDC. The views are now written that way
+  (`flow/lib/abstract.tcl`). On slice layout 2 they give `out_ready` a hold arc of 93.8 and
+  103.2 ps (rise and fall), every input 27 ps more hold at FF on average and every output 56 ps
+  (FF) and 87 ps (SS) more clock-to-output. Top placements 20 on are timed with them. Flat timing
+  has not been run again, since no top layout since sign-off 1 has been routed.
 - Top sign-off 1 found 261 of the 696 port registers more than 44.4 ps from the mean clock
   arrival at SS (up to 86.4 ps at FF) and 38 clock pins over 60 ps of slew at TT (199.4 ps at
   `u_regs.op_rdata[37]`). The route ECO treats both (runs/top_route6.rst): on the first part it
@@ -170,8 +179,13 @@ answers in the register block and stream a window command's slice operations, fo
   constant or unread ones, and named the flops that drive ports after the ports (the parser's
   `desc` is `hdr_data` in the netlist). Outside sign-off, the parser and the spine were proved
   equal to the RTL by complete induction with every input free after reset (runs/top_signoff1.rst).
-  The writer's and the register block's unpaired registers have not been examined. Flops that keep
-  their RTL register names in the netlist are the next thing to try.
+  Synthesis now keeps the RTL register names at the top (`register_names` in
+  `flow/gro_top/setup.tcl`): flops are named before the final purge, flops with `keep` are split to
+  bits, and read ports stay asynchronous. The check, run on that synthesized netlist alone from a
+  scratch configuration, passes ports, 299 outputs, 12,724 of 12,727 registers, clocks, resets and
+  3,087 macro inputs, with three `cache_limit` bits of the fetcher resting on its 64 random runs.
+  It has not yet run on a layout from that synthesis, so `gro_top:rtl` stays in `signoff/pending`.
+  The slice keeps the former order, since its signed-off layout comes from it.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
