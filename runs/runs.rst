@@ -697,6 +697,53 @@ without macros, fill or taps.
      - n/a
      - 6,296 routing markers, 252 shorts in LVS, 16 DRC rules
      - 11,105
+   * - top placement 19
+     - gro_top
+     - cells padded (two sites in global placement, one in legalization), placed for routability;
+       writer and parser RTL of commits 655a174 and 6766013; slice views read back
+     - -52.6 / -82.6
+     - -610 / -1,623
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,282
+   * - top tree 16
+     - gro_top
+     - the flow's tree on placement 19
+     - -282.2
+     - -51,891
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,504
+   * - top placement 20
+     - gro_top
+     - placement 19's flow on the synthesis with RTL register names and the size changes
+       (44,565 logic cells)
+     - -27.3 / -57.3
+     - -27 / -513
+     - +32.8 (SS)
+     - n/a
+     - n/a
+     - 10,101
+   * - top tree 17
+     - gro_top
+     - the flow's tree on placement 20
+     - -202.8
+     - -51,520
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,663
+   * - top global route 13
+     - gro_top
+     - global route of tree 17, hold repair on the clock's routed parasitics
+     - -120.0 after setup repair, -262.7 after hold repair
+     - -78,686
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 11,133
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -736,6 +783,8 @@ The deciding runs have their own records:
   route ECO between the parts*
 - top sign-off 1 and the own checks on it: *Top sign-off 1, on the first part of top route 6*
 - the mutant check's survivors at both levels: *Mutant survivors*
+- the slice's timing views read back, top placements 19 and 20 and top trees 16 and 17: *Top
+  placements 19 and 20, trees 16 and 17, and the slice's timing views*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 18, ``gro_slice.route.png`` from the
