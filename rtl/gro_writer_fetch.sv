@@ -86,8 +86,10 @@ module gro_writer_fetch (
   logic [63:0] out_word;
   logic [1:0]  out_lane;
   logic [2:0]  out_ids;
-  logic [1:0]  buf_rr;
+  // left binary, because the state machine pass would otherwise recode it under new flop names
+  (* fsm_encoding = "none" *) logic [1:0] buf_rr;
   logic [3:0]  place;
+  logic        placed;
 
   // response bit 0 only tells OKAY from EXOKAY, the free ring is 2-byte aligned
   logic unused;
@@ -98,11 +100,15 @@ module gro_writer_fetch (
 
   // ids are counted when placed on a slice's channel, which happens in ring order. Slices take
   // them in any order, so a count of takes would not say which ring entries are consumed.
-  logic [15:0] cons_inc;
-  logic [15:0] cons_next;
+  // Keep holds the wrapped count apart, because synthesis sees no input arrival times and would
+  // fold the late pick into the increment's carry.
+  logic [15:0]            cons_inc;
+  (* keep *) logic [15:0] cons_wrap;
+  logic [15:0]            cons_next;
 
   assign cons_inc = free_cons + 16'd1;
-  assign cons_next = (place != 4'd0) ? ((cons_inc == free_size) ? 16'd0 : cons_inc) : free_cons;
+  assign cons_wrap = (cons_inc == free_size) ? 16'd0 : cons_inc;
+  assign cons_next = placed ? cons_wrap : free_cons;
 
   // burst planning, a few cycles a burst is plenty for the id rate
   logic [7:0] block_ids;
@@ -317,13 +323,11 @@ module gro_writer_fetch (
       if (read_wait) begin
         out_lane <= read_lane;
         out_ids <= read_ids;
-      end else if (place != 4'd0) begin
+      end else if (placed) begin
         buf_valid <= (buf_valid & ~buf_ready) | place;
         out_lane <= out_lane + 2'd1;
         out_ids <= out_ids - 3'd1;
-        for (int q = 0; q < 4; q++)
-          if (place[q])
-            buf_rr <= 2'(q + 1);
+        buf_rr <= rr_next;
       end
 
       if (clear) begin
@@ -336,24 +340,35 @@ module gro_writer_fetch (
   end
 
   // next slice with room for an id, round robin
+  // The slices' ready flags arrive late, after long wires from the east column, so each slice's
+  // pick is a flat and-or of the flags under masks that come from buf_rr alone.
+  logic [3:0]       room_now;
+  logic [3:0][1:0]  rank;
+  logic [3:0][3:0]  ahead;
+  logic             place_go;
+  logic [1:0]       rr_next;
+
+  assign room_now = ~buf_valid | buf_ready;
+  assign place_go = !read_wait && out_ids != 3'd0;
+  assign placed = place_go && room_now != 4'd0;
+
   always_comb begin
-    logic found;
-    found = 1'b0;
-    place = '0;
-    for (int k = 0; k < 4; k++) begin
-      logic [1:0] q;
-      q = 2'(buf_rr + 2'(k));
-      if (!found && !read_wait && out_ids != 3'd0 && (!buf_valid[q] || buf_ready[q])) begin
-        found = 1'b1;
-        place[q] = 1'b1;
-      end
-    end
+    for (int q = 0; q < 4; q++)
+      rank[q] = 2'(q) - buf_rr;
+    for (int q = 0; q < 4; q++)
+      for (int p = 0; p < 4; p++)
+        ahead[q][p] = rank[p] < rank[q];
+    for (int q = 0; q < 4; q++)
+      place[q] = place_go && room_now[q] && (room_now & ahead[q]) == 4'd0;
+    rr_next = '0;
+    for (int q = 0; q < 4; q++)
+      if (place[q])
+        rr_next = 2'(q + 1);
   end
 
   // id words load through clock gates
   logic       tail_clk;
   logic       out_clk;
-  logic [3:0] buf_clk;
 
   gro_slice_gate u_tail_gate (
     .clk       (clk),
@@ -375,18 +390,14 @@ module gro_writer_fetch (
   always_ff @(posedge out_clk)
     out_word <= ram_rdata;
 
+  // The channel ids load on an enable rather than a clock gate, because a gate's clock pin comes
+  // early in the tree and the late pick would then miss the gate's setup.
   for (genvar q = 0; q < 4; q++) begin : g_buf
-    gro_slice_gate u_gate (
-      .clk       (clk),
-      .enable    (place[q]),
-      .scan_en   (scan_en),
-      .gated_clk (buf_clk[q])
-    );
-
     logic [15:0] id;
 
-    always_ff @(posedge buf_clk[q])
-      id <= out_word[{out_lane, 4'd0} +: 16];
+    always_ff @(posedge clk)
+      if (place[q])
+        id <= out_word[{out_lane, 4'd0} +: 16];
 
     assign buf_id[q] = id;
   end
