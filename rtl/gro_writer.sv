@@ -124,7 +124,7 @@ module gro_writer
     .bank_rdata   (bank_rdata)
   );
 
-  // egress banks, owned by the test port while tst_en. The buffer's write data is zero then.
+  // egress banks, owned by the test port while tst_en
   logic [3:0]        egress_ce;
   logic [3:0]        egress_we;
   logic [3:0][7:0]   egress_addr;
@@ -135,7 +135,7 @@ module gro_writer
       egress_ce[b] = tst_en ? tst_ce[b] : bank_ce[b];
       egress_we[b] = tst_en ? tst_we : bank_we[b];
       egress_addr[b] = tst_en ? tst_addr : bank_addr[b];
-      egress_wdata[b] = ({128{tst_en}} & tst_wdata) | bank_wdata[b];
+      egress_wdata[b] = tst_en ? tst_wdata : bank_wdata[b];
     end
   end
 

@@ -303,15 +303,17 @@ module gro_writer_egress (
       end
     end
 
-    // bank port, the write data is zero in test mode so that the test port can be ORed in
-    logic take_cand;
+    // bank port. The write side selects on the buffer's own registers and leaves out the read,
+    // which comes late from the issue logic, because a read cycle writes nothing. The test port
+    // takes the bank pins beyond this unit, so test mode needs no term here either.
+    logic buffered;
 
-    assign take_cand = !wb_pop && !tst_en;
+    assign buffered = valid != 2'b00;
     assign bank_ce[b] = bank_read || wb_pop || direct;
     assign bank_we[b] = wb_pop || direct;
-    assign bank_addr[b] = bank_read ? read_row : (wb_pop ? row[head_slot] : cand_row);
-    assign bank_wdata[b] = ({128{wb_pop && !head_slot}} & word[0]) | ({128{wb_pop && head_slot}} & word[1])
-                         | ({128{take_cand}} & cand_data);
+    assign bank_addr[b] = bank_read ? read_row : (buffered ? row[head_slot] : cand_row);
+    assign bank_wdata[b] = ({128{buffered && !head_slot}} & word[0]) | ({128{buffered && head_slot}} & word[1])
+                         | ({128{!buffered}} & cand_data);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
