@@ -429,8 +429,11 @@ module gro_writer_queue
   assign ring_next = ring_wrap ? 16'd0 : ring_after;
   assign ring_full = ring_next == cq_cons;
 
-  // completion head, registered. The fields reload in the cycle after a grant or an accepted
-  // completion, and that cycle makes no request, because its fields are a cycle old.
+  // completion head, registered. The fields take their new values in the cycle after a grant or
+  // an accepted completion, and that cycle makes no request, because its fields are a cycle old.
+  // They load on every edge rather than through a clock gate, whose clock comes early in the
+  // tree. Their inputs change only on the edge after a grant or an accepted completion, so the
+  // other loads keep the value, as the check below asserts.
   logic        head_load;
   logic        head_ok;
   logic [68:0] gen_next;
@@ -476,16 +479,7 @@ module gro_writer_queue
     end
   end
 
-  logic head_clk;
-
-  gro_slice_gate u_head_gate (
-    .clk       (clk),
-    .enable    (head_load),
-    .scan_en   (scan_en),
-    .gated_clk (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
+  always_ff @(posedge clk) begin
     cq_done <= rw_done;
     cq_gen <= gen_next;
     cq_strb <= rw_done ? 16'hffff : 16'h0003 << pos_next;
@@ -625,6 +619,10 @@ module gro_writer_queue
         else $error("B response without a write in flight");
       assert (!(accept_done && slot_valid))
         else $error("completion taken while a write of its queue is still being issued");
+      assert (head_load || (cq_done == rw_done && cq_gen == gen_next && cq_offset == offset_next
+                            && cq_strb == (rw_done ? 16'hffff : 16'h0003 << pos_next)
+                            && cq_shift == (rw_done ? 4'd15 : 4'd15 - pos_next)))
+        else $error("completion head fields change outside a reload cycle");
     end
   end
 
