@@ -340,26 +340,21 @@ module gro_writer_fetch (
   end
 
   // next slice with room for an id, round robin
-  // The slices' ready flags arrive late, after long wires from the east column, so each slice's
-  // pick is a flat and-or of the flags under masks that come from buf_rr alone.
-  logic [3:0]       room_now;
-  logic [3:0][1:0]  rank;
-  logic [3:0][3:0]  ahead;
-  logic             place_go;
-  logic [1:0]       rr_next;
+  // The slices' ready flags arrive late, after long wires from the east column, so the counters
+  // take the any-pick term apart from the one-hot pick.
+  logic [3:0] room_now;
+  logic [3:0] room_pick;
+  logic       place_go;
+  logic [1:0] rr_next;
 
   assign room_now = ~buf_valid | buf_ready;
   assign place_go = !read_wait && out_ids != 3'd0;
   assign placed = place_go && room_now != 4'd0;
+  assign place = {4{place_go}} & room_pick;
+
+  gro_writer_pick u_pick (.want(room_now), .first(buf_rr), .pick(room_pick));
 
   always_comb begin
-    for (int q = 0; q < 4; q++)
-      rank[q] = 2'(q) - buf_rr;
-    for (int q = 0; q < 4; q++)
-      for (int p = 0; p < 4; p++)
-        ahead[q][p] = rank[p] < rank[q];
-    for (int q = 0; q < 4; q++)
-      place[q] = place_go && room_now[q] && (room_now & ahead[q]) == 4'd0;
     rr_next = '0;
     for (int q = 0; q < 4; q++)
       if (place[q])

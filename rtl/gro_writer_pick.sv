@@ -4,14 +4,19 @@ module gro_writer_pick (
   output logic [3:0] pick
 );
 
-  // lowest request at or after first, one-hot
-  logic [7:0] doubled;
-  logic [3:0] rotated;
-  logic [3:0] lowest;
+  // Lowest request at or after first, one-hot. Each request is masked by those ahead of it in
+  // the rotation, which come from first alone, so a late request passes two levels of and-or.
+  logic [3:0][1:0] rank;
+  logic [3:0][3:0] ahead;
 
-  assign doubled = {want, want};
-  assign rotated = 4'(doubled >> first);
-  assign lowest = rotated & ~(rotated - 4'd1);
-  assign pick = 4'(({lowest, lowest} << first) >> 4);
+  always_comb begin
+    for (int q = 0; q < 4; q++)
+      rank[q] = 2'(q) - first;
+    for (int q = 0; q < 4; q++)
+      for (int p = 0; p < 4; p++)
+        ahead[q][p] = rank[p] < rank[q];
+    for (int q = 0; q < 4; q++)
+      pick[q] = want[q] && (want & ahead[q]) == 4'd0;
+  end
 
 endmodule
