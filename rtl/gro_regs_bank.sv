@@ -447,9 +447,11 @@ module gro_regs_bank (
   logic [1:0]      open_count;
   logic [1:0][4:0] open_step;
 
+  logic stream_ready;
+
   assign retire = (state == STREAM) && op_ack[window_slice];
-  assign stream_issue = (state == STREAM) && !inflight_last && (gap == 2'd0)
-                        && (open_count != 2'd2 || retire);
+  assign stream_ready = (state == STREAM) && !inflight_last && (gap == 2'd0);
+  assign stream_issue = stream_ready && (open_count != 2'd2 || retire);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -481,10 +483,17 @@ module gro_regs_bank (
 
   // request engine, which otherwise issues the next slice operation in the cycle the last
   // acknowledge arrives
-  logic leaving_window;
+  // The acknowledge comes from flops beside the slices, so keep holds the terms that wait for
+  // no acknowledge apart and the acknowledge meets them in the last levels before the request.
+  (* keep *) logic       issue_now;
+  (* keep *) logic [3:0] issue_on_ack;
+  (* keep *) logic       issue_on_done;
+  logic                  leaving_window;
 
-  assign op_issue = (state == ISSUE) || stream_issue
-                    || (state == WAIT && op_done && !inflight_last && seq != SEQ_MERGE);
+  assign issue_now = (state == ISSUE) || (stream_ready && open_count != 2'd2);
+  assign issue_on_ack = {4{stream_ready}} & (4'b0001 << window_slice);
+  assign issue_on_done = (state == WAIT) && !inflight_last && seq != SEQ_MERGE;
+  assign op_issue = issue_now || (issue_on_ack & op_ack) != 4'd0 || (issue_on_done && op_done);
   assign leaving_window = (seq == SEQ_TEST) && !test_command[1] && window_enable;
 
   always_ff @(posedge clk) begin

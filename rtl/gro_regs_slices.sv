@@ -24,6 +24,11 @@ module gro_regs_slices (
   logic [7:0]      addr;
   logic [31:0]     wdata;
 
+  // counts decoded apart from the late acknowledge
+  (* keep *) logic [3:0] open_none;
+  (* keep *) logic [3:0] open_one;
+  (* keep *) logic       open_any;
+
   // The slice pins are far from this block, so their answer is registered before any logic uses
   // it, with no reset gate in front of the acknowledge flops. An acknowledge is only taken while
   // its slice has a request open, and every count is cleared by the reset.
@@ -53,11 +58,14 @@ module gro_regs_slices (
       end
     end
 
-    assign op_ack[k] = ack[k] && (outstanding[k] != 2'd0);
-    assign empty_next[k] = (outstanding[k] == 2'd0) || (outstanding[k] == 2'd1 && ack[k]);
+    assign open_none[k] = outstanding[k] == 2'd0;
+    assign open_one[k] = outstanding[k] == 2'd1;
+    assign op_ack[k] = ack[k] && !open_none[k];
+    assign empty_next[k] = open_none[k] || (open_one[k] && ack[k]);
   end
 
-  assign op_done = (outstanding != '0) && (empty_next == 4'hF);
+  assign open_any = outstanding != '0;
+  assign op_done = open_any && (empty_next == 4'hF);
 
   // one set of request flops drives all four ports
   always_ff @(posedge clk) begin
