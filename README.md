@@ -118,7 +118,13 @@ global route 12 reported failing, cycle for cycle as before. Commits 4b11eb6, 66
 cut the top's logic from 48,329 to 44,280 cells for sign-off's `size` check, also cycle for cycle:
 registers that drive the register block's, the parser's and the spine's ports are stored
 inverted, since the kit's only allowed flop has an inverted output and each such bit had cost an
-inverter, and read selects and ring compares are shared.
+inverter, and read selects and ring compares are shared. Commits 38aa079, 161e92f, e13f9bc,
+78f0594 and 84f983d answer the failing paths of top tree 17: the fetcher's id registers load on an
+enable instead of a clock gate and its round robin is a flat masked pick (as is `gro_writer_pick`),
+the egress banks' write data and address select on the write buffer's own valid flags, the queues'
+completion head registers load on every edge, and the register block forms each slice request
+from terms that do not wait for the acknowledge. All 13 bench runs pass after each of them, with
+latency 16. The top's logic is 44,884 cells after them.
 
 ## Open items
 
@@ -251,6 +257,14 @@ inverter, and read selects and ring compares are shared.
   or lie in states that no run reaches (a full verdict FIFO, a full skid buffer in bank 2). The
   arguments for slice 0 and 7 and top 90 and 95 are not proofs. Run `axi`'s catch of top mutant 8
   depends on the exact timing of its R backpressure.
+- The egress banks' write data now follows the write buffer's valid flags, so in a read cycle
+  the banks' data pins carry other values than before (nothing is written then). That the
+  address, enables and test data at the bank pins are unchanged rests on reasoning and the bench;
+  a formal comparison stopped at the clock gates. The fetcher's and the pick module's new forms
+  were proved equal to the former ones outside the repository (yosys SAT, which failed on a
+  planted wrong mask), and so was the register block's request logic (yosys equiv).
+- The completion head registers of each queue (118 flops) no longer sit behind a clock gate,
+  which costs clock power.
 - The spine's copies of the ingress valid, last, error and own-valid flops for the south pair of
   slices are kept apart from the north pair's since synthesis splits flops that carry `keep` into
   single bits (top placement 20 holds `u_spine.pair_valid[0]` and `[1]` and the others alike).
