@@ -744,6 +744,33 @@ without macros, fill or taps.
      - 0
      - not run
      - 11,133
+   * - top route 7
+     - gro_top
+     - pass 0 of the detailed route of global route 13, stopped at the session's deadline
+     - not measured
+     - not measured
+     - not measured
+     - n/a
+     - 29,727 router markers after pass 0
+     - n/a
+   * - top placement 21
+     - gro_top
+     - placement 20's flow on the RTL of commits 38aa079 to 84f983d (44,884 logic cells)
+     - -21.8 / -51.8
+     - -86 / -490
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,135
+   * - top tree 18
+     - gro_top
+     - the flow's tree on placement 21
+     - -155.9
+     - -11,771
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,585
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -783,10 +810,11 @@ The deciding runs have their own records:
   route ECO between the parts*
 - top sign-off 1 and the own checks on it: *Top sign-off 1, on the first part of top route 6*
 - the mutant check's survivors at both levels: *Mutant survivors*
-- the slice's timing views read back, top placements 19 and 20 and top trees 16 and 17: *Top
-  placements 19 and 20, trees 16 and 17, and the slice's timing views*
+- the slice's timing views read back, top placements 19 to 21, top trees 16 to 18, top global
+  route 13 and top route 7: *Top placements 19 to 21, trees 16 to 18, top route 7 and the slice's
+  timing views*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 18, ``gro_slice.route.png`` from the
+placed databases of slice placement 8 and top placement 20, ``gro_slice.route.png`` from the
 final database of slice route 1, and ``gro_top.route.png`` from the final database of top
 sign-off 1.

@@ -1,5 +1,5 @@
-Top placements 19 and 20, trees 16 and 17, and the slice's timing views
-=======================================================================
+Top placements 19 to 21, trees 16 to 18, top route 7 and the slice's timing views
+=================================================================================
 
 The slice's timing views
 ------------------------
@@ -89,3 +89,40 @@ slice data reach them from the register block's shared bus in the west, and the 
 loads them through that bus. So the layout needs the window path and the reset's fan-out
 reworked before it can close. The detailed route on this database (top route 7) measures its
 routability alone.
+
+Top route 7
+-----------
+
+Top route 7 is the detailed route of global route 13, a pass at a time, in one piece. Its first
+pass took 4,602 s at twelve threads and left 29,727 markers, against 36,470 after the first pass
+of top route 6 on the unpadded placement 18. The next pass was not started, since it would have
+outlasted the session. The markers lie where they lay before: over the west column's middle
+(8,298 of them between y 250 and 500 um) and over the writer's core in the east column (18,638
+between y 200 and 500 um), most of them end-of-line and spacing rules on M2 and M3.
+
+The picture of placement 20 (``gro_top.place.png``) shows why. The cells of both columns stand in
+one block each beside the middle two slices, near the parser's ports in the west and the banks in
+the east, while the north and south thirds of both columns hold almost nothing. The padding and
+the routability mode kept the placer's target density of 60% inside those blocks, so the cells
+stood as close as before with two sites between them. The columns as a whole are far emptier
+(the die's standard cell utilization is about 10%), so a lower target density is the next
+change, with the writer's timing read again at placement.
+
+Placement 21 and tree 18
+------------------------
+
+Placement 21 runs placement 20's flow on the RTL of commits 38aa079 to 84f983d (the fetcher's
+gates and pick, the egress bank muxes, the queues' completion heads, the shared pick module and
+the register block's slice requests), at three threads beside top route 7.
+
+=============================================== ============== ==============
+figure                                          tree 17        tree 18
+=============================================== ============== ==============
+setup WNS at SS, ideal clocks (ps)              -27.3          -21.8
+setup WNS at SS after the tree (ps)             -202.8         -155.9
+setup TNS at SS after the tree (ns)             -51.5          -11.8
+mean flop clock arrival at SS (ps)              598            638
+=============================================== ============== ==============
+
+Tree 18's worst paths run from the issue stage's ``data_grant[1]`` to ``r1_gen_data`` and
+``aws_offset`` (-155.9 to -128.7 ps). Its global route has not been run.
