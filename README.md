@@ -90,7 +90,7 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -169.4 ps at global route with the data nets estimated; -186.5 ps extracted after the route's first part and -166.5 ps at sign-off after the SLVT swaps; -252.2 ps in flat timing; **missed** | top global route 12, top route 6, top sign-off 1 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair, and -155.9 ps after the tree on the present RTL; **missed** | top sign-off 1, top global route 13, top tree 18 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
@@ -166,17 +166,17 @@ latency 16. The top's logic is 44,884 cells after them.
   57 ps at SS, but its result was not routed, so sign-off has not measured it.
 - The top has no finished detailed route. A route in one piece outlasts a working session (top
   route 5: four passes in 5 h 05 min at twelve threads, 1,022 markers left). The two-part route
-  with the route ECO between the parts did not help: the resumed part's incremental pass, which
-  routed the ECO's 1,408 nets and 3,041 nets whose wires ended off their pins' access points,
-  ended with 29,026 markers against the first part's 6,873, and its next repair pass would have
-  taken 2 h 30 min (top route 6). Top route 4's resumed part had ended its first pass with 27,075
-  markers too. The first part's markers lie over the two columns of top logic, most over the host
-  writer's core (3,559 of 6,873), whose 29,800 cells fill a column 77.8 um wide, while the north
-  end of both columns and the south end of the east column hold few cells
-  (runs/gro_top.route.png). Fewer and better-spread cells in the columns (the size row below) are
-  needed, rather than more router passes.
-  Top sign-off 1's LVS shorts (252), DRC markers (16 rules) and routing failures are this
-  route's markers.
+  with the route ECO between the parts did not help (top route 6: the resumed part's incremental
+  pass ended with 29,026 markers against the first part's 6,873), so the top now routes in one
+  piece, a pass at a time, and the route ECO works on the finished route. The markers lie over
+  the two blocks of top logic beside the middle slices, in the west column and over the writer's
+  core in the east. Padding every cell and placing for routability (placement 20) left 29,727
+  markers after top route 7's first pass, against 36,470 for top route 6's, in the same places:
+  the cells still stand at the placer's 60% target density inside those blocks, while the north
+  and south thirds of both columns are nearly empty (runs/gro_top.place.png). A lower target
+  density for the top is the next change.
+  Top sign-off 1's LVS shorts (252), DRC markers (16 rules) and routing failures are top route
+  6's markers.
 - Sign-off's `rtl` check fails on the top (683 of 11,982 registers' next states and 8 slice inputs
   read as different from the RTL), while the final netlist is proved equal to the synthesized one
   and the bench passes on both netlists. Every differing register is in the parser, downstream of
