@@ -771,6 +771,15 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,585
+   * - top placement 22
+     - gro_top
+     - placement 21 at a target density of 40% (a trial, not kept)
+     - -104.8 / -134.8
+     - -1,943 / -11,256
+     - +32.8 (SS)
+     - n/a
+     - n/a
+     - 10,379
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -810,8 +819,8 @@ The deciding runs have their own records:
   route ECO between the parts*
 - top sign-off 1 and the own checks on it: *Top sign-off 1, on the first part of top route 6*
 - the mutant check's survivors at both levels: *Mutant survivors*
-- the slice's timing views read back, top placements 19 to 21, top trees 16 to 18, top global
-  route 13 and top route 7: *Top placements 19 to 21, trees 16 to 18, top route 7 and the slice's
+- the slice's timing views read back, top placements 19 to 22, top trees 16 to 18, top global
+  route 13 and top route 7: *Top placements 19 to 22, trees 16 to 18, top route 7 and the slice's
   timing views*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the

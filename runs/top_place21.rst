@@ -1,4 +1,4 @@
-Top placements 19 to 21, trees 16 to 18, top route 7 and the slice's timing views
+Top placements 19 to 22, trees 16 to 18, top route 7 and the slice's timing views
 =================================================================================
 
 The slice's timing views
@@ -126,3 +126,14 @@ mean flop clock arrival at SS (ps)              598            638
 
 Tree 18's worst paths run from the issue stage's ``data_grant[1]`` to ``r1_gen_data`` and
 ``aws_offset`` (-155.9 to -128.7 ps). Its global route has not been run.
+
+Placement 22, a trial at 40% density
+------------------------------------
+
+Placement 22 is placement 21's database from the grid on, placed at a target density of 40%
+instead of 60%, to test the change that top route 7 pointed to. The blocks of cells grew to about
+twice their height in both columns, but setup at placement fell to -104.8 ps with ideal clocks
+(-1.94 ns in all), against -21.8 ps (-0.09 ns) at 60%, since the writer's and the register block's
+paths grew longer with the spread. The flow keeps 60%. A density between the two, or regions that
+hold the register bank and the writer's queues near their slices, must be judged at placement
+against both the picture and the slack before the next route.

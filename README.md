@@ -173,8 +173,10 @@ latency 16. The top's logic is 44,884 cells after them.
   core in the east. Padding every cell and placing for routability (placement 20) left 29,727
   markers after top route 7's first pass, against 36,470 for top route 6's, in the same places:
   the cells still stand at the placer's 60% target density inside those blocks, while the north
-  and south thirds of both columns are nearly empty (runs/gro_top.place.png). A lower target
-  density for the top is the next change.
+  and south thirds of both columns are nearly empty (runs/gro_top.place.png). A trial at 40%
+  (placement 22) spread the blocks to about twice their height but read -104.8 ps at placement
+  against -21.8 ps at 60%, so the flow keeps 60% until a density or placement regions are found
+  that the slack allows.
   Top sign-off 1's LVS shorts (252), DRC markers (16 rules) and routing failures are top route
   6's markers.
 - Sign-off's `rtl` check fails on the top (683 of 11,982 registers' next states and 8 slice inputs
