@@ -8,6 +8,12 @@ set cts_cluster_diameter 60
 # tree-only run on top placement 16.
 set cts_extra {-macro_clustering_size 10 -macro_clustering_max_diameter 100}
 
+# Every register of clk is then brought toward the median arrival (flow/lib/clock_balance.tcl).
+# On top tree 18's database under the placement estimate, it took the registers from 499-785 ps
+# at SS (10,493 more than 15 ps from the median) to 573-717 ps (456), with 315 delay buffers and
+# 180 feed buffers; that tree's hold repair had taken 7,499 buffers.
+set clock_balance_clocks {clk}
+
 # The registers on clk's port paths are moved toward the mean clock arrival after the tree and
 # again on the routed database (flow/lib/port_clock.tcl). On global route 12's database under the
 # placement estimate, one round took them from -50.5 to +98.0 ps (308 over 25 ps) to -23.2 to

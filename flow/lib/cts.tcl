@@ -29,6 +29,14 @@ if {[info procs clock_pre_cts] ne ""} {
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -sink_clustering_enable -dont_use_dummy_load \
   -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter {*}$cts_extra
 repair_clock_nets
+# a level may bring every register of a clock toward one arrival (flow/lib/clock_balance.tcl),
+# before the macros go back on the tree
+if {[info exists clock_balance_clocks]} {
+  source flow/lib/clock_balance.tcl
+  foreach clock $clock_balance_clocks {
+    clock_balance $clock {estimate_parasitics -placement}
+  }
+}
 if {[info procs clock_post_cts] ne ""} {
   clock_post_cts
 }

@@ -100,7 +100,7 @@ views are typical only, so every path through an SRAM is an estimate.
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 2 (`routing`), `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.47% against its 0.5% share (pass, slice sign-off 2); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate) | slice sign-off; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off 2 (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 44,565 logic cells synthesized, **over** | top placement 20 (`cell_mix.txt`) |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 44,884 logic cells synthesized, **over** | top placement 21 (`cell_mix.txt`) |
 | mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20; every survivor answered in runs/mutant_survivors.rst | `signoff run --only mutants` on the bench of commit f260556 |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 4, on slice layout 2 with the present RTL and bench (`runs/signoff.csv`) |
