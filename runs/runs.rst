@@ -780,6 +780,43 @@ without macros, fill or taps.
      - n/a
      - n/a
      - 10,379
+   * - top tree 19
+     - gro_top
+     - placement 21's tree with every clk register brought toward the median arrival (commit
+       af70e9c)
+     - -19.4
+     - -55
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,399
+   * - top tree 20
+     - gro_top
+     - tree 19 with the builder's ``-no_insertion_delay`` (a trial, not kept)
+     - -52.6
+     - -1,358
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,766
+   * - top placement 23
+     - gro_top
+     - placement 21 at a target density of 50% (a trial, not kept)
+     - -74.4 / -104.4
+     - -1,996 / -7,628
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,242
+   * - top tree 21
+     - gro_top
+     - tree 19's flow on placement 23 (a trial, not kept)
+     - -124.3
+     - -16,329
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,613
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -822,6 +859,8 @@ The deciding runs have their own records:
 - the slice's timing views read back, top placements 19 to 22, top trees 16 to 18, top global
   route 13 and top route 7: *Top placements 19 to 22, trees 16 to 18, top route 7 and the slice's
   timing views*
+- the register balance after the tree, top trees 19 to 21 and top placement 23: *Top trees 19 to
+  21: every register toward one arrival*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 20, ``gro_slice.route.png`` from the

@@ -67,11 +67,7 @@ if {![info exists repair_design_options]} {
 if {![info exists grt_hold_clock_routes]} {
   set grt_hold_clock_routes 0
 }
-if {$grt_hold_clock_routes} {
-  estimate_parasitics -global_routing -spef_file $out/grt_route.spef
-} else {
-  estimate_parasitics -global_routing
-}
+estimate_parasitics -global_routing
 repair_design {*}$repair_design_options
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
 # the level's tighter budgets hold for setup repair alone
@@ -120,6 +116,10 @@ if {$grt_hold_clock_routes} {
   puts $handle [join $names "\n"]
   close $handle
   puts "grt: [llength $names] clock network nets keep the route's parasitics for hold repair"
+  # The route's parasitics are written after the repairs, whose new nets the incremental route has
+  # routed: written before them, 22 of the clock network's 2,145 nets had none (top global route
+  # 14, where the slew repair had buffered clock nets).
+  estimate_parasitics -global_routing -spef_file $out/grt_route.spef
   estimate_parasitics -placement -spef_file $out/grt_place.spef
   foreach corner {ss ff} {
     puts [exec python3 scripts/spef_merge.py $out/grt_place_$corner.spef $out/grt_route_$corner.spef \
