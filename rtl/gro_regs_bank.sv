@@ -160,16 +160,41 @@ module gro_regs_bank (
   logic [2:0]  entry;
   logic [2:0]  field;
 
-  assign word = addr[11:2];
-  assign slice = addr[9:8];
-  assign offset = {addr[7:2], 2'b00};
-  assign forwarded = (addr[11:10] == 2'b01);
-  assign cq_region = (addr[11:7] == 5'b00001);
-  assign laddr_region = (addr[11:8] == 4'b0001);
-  assign window_region = (addr[11:5] == 7'h1B);
-  assign queue = addr[6:5];
-  assign entry = addr[7:5];
-  assign field = addr[4:2];
+  // The request's address is registered twice, beside each of its two groups of users: the
+  // local address table, which stands beside the parser in the west column, and the rest of the
+  // bank in the east column. Decoded from the link's register alone, the address crossed between
+  // the columns three times on its way to the window data (top global route 14: -1,165 ps on
+  // the route's parasitics). The link holds the address from start until done, so both copies
+  // follow it one cycle later, and a request is taken one cycle later than before.
+  logic [11:2] bank_addr;
+  logic [11:2] table_addr;
+
+  // keep holds the two copies apart through synthesis
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bank_addr <= addr;
+    table_addr <= addr;
+  end
+
+  assign word = bank_addr[11:2];
+  assign slice = bank_addr[9:8];
+  assign offset = {bank_addr[7:2], 2'b00};
+  assign forwarded = (bank_addr[11:10] == 2'b01);
+  assign cq_region = (bank_addr[11:7] == 5'b00001);
+  assign laddr_region = (bank_addr[11:8] == 4'b0001);
+  assign window_region = (bank_addr[11:5] == 7'h1B);
+  assign queue = bank_addr[6:5];
+  assign entry = bank_addr[7:5];
+  assign field = bank_addr[4:2];
+
+  // the same decode beside the table
+  logic       table_region;
+  logic [2:0] table_entry;
+  logic [2:0] table_field;
+
+  assign table_region = (table_addr[11:8] == 4'b0001);
+  assign table_entry = table_addr[7:5];
+  assign table_field = table_addr[4:2];
 
   // idle filter
   logic       idle_now;
@@ -365,10 +390,10 @@ module gro_regs_bank (
     table_rdata = '0;
     for (int e = 0; e < 8; e++) begin
       for (int w = 0; w < 4; w++)
-        table_rdata = table_rdata | ({32{entry == 3'(e) && field == 3'(w)}} & laddr[e][32 * w +: 32]);
+        table_rdata = table_rdata | ({32{table_entry == 3'(e) && table_field == 3'(w)}} & laddr[e][32 * w +: 32]);
     end
-    if (field == 3'd4)
-      table_rdata[1:0] = {laddr_v6[entry], laddr_valid[entry]};
+    if (table_field == 3'd4)
+      table_rdata[1:0] = {laddr_v6[table_entry], laddr_valid[table_entry]};
   end
 
   // status words, with the slices' bist state read just before
@@ -418,17 +443,21 @@ module gro_regs_bank (
 
   assign bist_busy_fall = bist_busy_last && !bist_busy;
 
-  // a request is taken a cycle after start, from local read data registered in between, because
-  // the link loads the address with start. the link holds every request field until done.
+  // A request is taken two cycles after start, from local read data registered in between: the
+  // link loads the address with start, and the bank's copies of it follow a cycle later. The link
+  // holds every request field until done.
+  logic        start_early;
   logic        start_delayed;
   logic [31:0] local_data;
   logic [31:0] table_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      start_early <= 1'b0;
       start_delayed <= 1'b0;
     end else begin
-      start_delayed <= start;
+      start_early <= start;
+      start_delayed <= start_early;
     end
   end
 
@@ -697,7 +726,7 @@ module gro_regs_bank (
       load_queue[i] = local_write && cq_region && (queue == 2'(i));
     end
     for (int i = 0; i < 8; i++) begin
-      load_entry[i] = local_write && laddr_region && (entry == 3'(i));
+      load_entry[i] = local_write && table_region && (table_entry == 3'(i));
     end
   end
 
@@ -844,7 +873,7 @@ module gro_regs_bank (
 
       gro_slice_gate u_gate (
         .clk       (clk),
-        .enable    (clear || (load_entry[i] && field == 3'(w))),
+        .enable    (clear || (load_entry[i] && table_field == 3'(w))),
         .scan_en   (scan_en),
         .gated_clk (entry_clk[w])
       );
@@ -857,7 +886,7 @@ module gro_regs_bank (
     end
 
     always_ff @(posedge clk) begin
-      if (clear || (load_entry[i] && field == 3'd4)) begin
+      if (clear || (load_entry[i] && table_field == 3'd4)) begin
         valid <= value[0];
         v6 <= value[1];
       end
