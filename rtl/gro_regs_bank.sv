@@ -385,12 +385,18 @@ module gro_regs_bank (
   // registered on its own and the result crosses the die in the next cycle.
   logic [31:0] table_rdata;
 
-  // one and-or term for each of the 32 address words
+  // one and-or term for each of the 32 address words, taken from the table as one vector, since
+  // Icarus, which the four-state check builds with, takes no variable index into a packed array
+  // inside an expression
+  logic [1023:0] table_words;
+
+  assign table_words = laddr;
+
   always_comb begin
     table_rdata = '0;
     for (int e = 0; e < 8; e++) begin
       for (int w = 0; w < 4; w++)
-        table_rdata = table_rdata | ({32{table_entry == 3'(e) && table_field == 3'(w)}} & laddr[e][32 * w +: 32]);
+        table_rdata = table_rdata | ({32{table_entry == 3'(e) && table_field == 3'(w)}} & table_words[128 * e + 32 * w +: 32]);
     end
     if (table_field == 3'd4)
       table_rdata[1:0] = {laddr_v6[table_entry], laddr_valid[table_entry]};
@@ -713,7 +719,14 @@ module gro_regs_bank (
   logic [3:0]  load_queue;
   logic [7:0]  load_entry;
 
-  assign clear = !rst_n;
+  // The reset reaches these loads through a register of the bank's own: from the synchronizer,
+  // its net crossed between the columns twice on the way to the window data (-253.1 ps on the
+  // global route's parasitics after placement 24). The loads follow the reset one cycle late, and
+  // a core reset lasts at least 32 cycles.
+  always_ff @(posedge clk) begin
+    clear <= !rst_n;
+  end
+
   assign value = clear ? 32'd0 : merged;
 
   // Words that leave the block are held inverted. The kit's only flop has an inverted output, so
