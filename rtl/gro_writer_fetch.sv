@@ -90,6 +90,7 @@ module gro_writer_fetch (
   (* fsm_encoding = "none" *) logic [1:0] buf_rr;
   logic [3:0]  place;
   logic        placed;
+  logic [1:0]  rr_next;
 
   // response bit 0 only tells OKAY from EXOKAY, the free ring is 2-byte aligned
   logic unused;
@@ -345,7 +346,6 @@ module gro_writer_fetch (
   logic [3:0] room_now;
   logic [3:0] room_pick;
   logic       place_go;
-  logic [1:0] rr_next;
 
   assign room_now = ~buf_valid | buf_ready;
   assign place_go = !read_wait && out_ids != 3'd0;
