@@ -630,9 +630,9 @@ Registers
 ---------
 
 The APB slave starts a transfer on ``apb_psel`` alone and completes it when ``apb_pready`` is high,
-within 16 ``pclk`` cycles. The ``clk`` side registers the read data of a local register before it
-acts on a request, which adds one ``clk`` cycle to every access and can add one wait cycle to the
-transfer. The acknowledge and read data of every slice are registered at the top before they are
+within 16 ``pclk`` cycles. The ``clk`` side registers the request's address and then the read data of
+a local register before it acts on a request, which adds two ``clk`` cycles to every access and
+can add one wait cycle to the transfer. The acknowledge and read data of every slice are registered at the top before they are
 used, so a single operation on a slice register takes four ``clk`` cycles from one request to the
 next. The slice operations of a window command on a slice macro (20 with both command bits set) are
 instead issued every second ``clk`` cycle without waiting for their acknowledges, with one more

@@ -124,7 +124,12 @@ enable instead of a clock gate and its round robin is a flat masked pick (as is 
 the egress banks' write data and address select on the write buffer's own valid flags, the queues'
 completion head registers load on every edge, and the register block forms each slice request
 from terms that do not wait for the acknowledge. All 13 bench runs pass after each of them, with
-latency 16. The top's logic is 44,884 cells after them.
+latency 16. The top's logic is 44,884 cells after them. Commit 3c9638f answers top global route
+14, whose worst path ran from the link's address register across the columns three times to the
+window data (-1,165 ps on the route's parasitics): the register bank keeps two copies of the
+request address, one beside the local address table and one beside the rest of the bank, and
+takes a request one cycle later. The bench passes (13 of 13, latency 16); the longest APB
+transfer stays at 13 `pclk` cycles (run bist), and run apb_reset's longest goes from 8 to 9.
 
 ## Open items
 
