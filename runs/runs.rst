@@ -817,6 +817,43 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,613
+   * - top global route 14
+     - gro_top
+     - global route stage on tree 19; stopped before hold repair (route parasitics missing for 22
+       clock nets)
+     - -506.4 after slew repair, -426.0 after setup repair
+     - -22,247
+     - not reached
+     - 0
+     - not run
+     - not measured
+   * - top placement 24
+     - gro_top
+     - placement 21's flow on the RTL of commit 3c9638f (44,871 logic cells)
+     - -11.8 / -41.8
+     - -12 / -103
+     - +32.6 (SS)
+     - n/a
+     - n/a
+     - 10,090
+   * - top tree 22
+     - gro_top
+     - tree 19's flow on placement 24
+     - -42.6
+     - -2,435
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,369
+   * - top global route probe 15
+     - gro_top
+     - the global route stage's route and slew repair alone on tree 22
+     - -274.2 before setup repair
+     - -46,851
+     - not measured
+     - 0
+     - not run
+     - not measured
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -859,8 +896,9 @@ The deciding runs have their own records:
 - the slice's timing views read back, top placements 19 to 22, top trees 16 to 18, top global
   route 13 and top route 7: *Top placements 19 to 22, trees 16 to 18, top route 7 and the slice's
   timing views*
-- the register balance after the tree, top trees 19 to 21 and top placement 23: *Top trees 19 to
-  21: every register toward one arrival*
+- the register balance after the tree, top trees 19 to 22, top placements 23 and 24, top global
+  route 14 and global route probe 15: *Top trees 19 to 22, global route 14 and the register bank's
+  address*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 20, ``gro_slice.route.png`` from the

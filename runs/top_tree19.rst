@@ -1,5 +1,5 @@
-Top trees 19 to 21: every register toward one arrival
-======================================================
+Top trees 19 to 22, global route 14 and the register bank's address
+====================================================================
 
 Tree 18 on placement 21 read -155.9 ps at SS after the tree. Its worst path, from the issue
 stage's ``data_grant[1]`` to ``r1_gen_data[14]``, held 15 hold buffers (330 ps at SS). Those
@@ -99,3 +99,40 @@ between the columns has to reach a channel between two slices; the three crossin
 and 613 ps on the route's parasitics, against about 100 ps each in the placement estimate, which
 draws them straight across the slice. Of the register bank's named cells, 782 stand in the east
 column and 156 in the west beside the link and the 1,072 of the local address table.
+
+Placement 24, tree 22 and global route probe 15
+-----------------------------------------------
+
+Commit 3c9638f registers the request address twice in the register bank, once beside the local
+address table and once beside the rest of the bank, and takes a request one cycle later (the
+bench passes, latency 16). Placement 24 is placement 21's flow on that RTL (44,871 logic cells),
+and tree 22 the flow's tree on it.
+
+=================================== ============== ==============
+figure                              placement 21,  placement 24,
+                                    tree 19        tree 22
+=================================== ============== ==============
+setup at placement, ideal (ps)      -21.8          -11.8
+registers at SS after balance (ps)  509-671        513-582
+setup at SS after the tree (ps)     -19.4          -42.6
+setup TNS at SS (ns)                -0.06          -2.44
+hold buffers                        4,580          5,014
+=================================== ============== ==============
+
+Tree 22's worst paths are the fetcher's ``write_pos`` into ``u_freebuf``'s inputs and the write
+buffer's ``skid_count`` into the egress banks' inputs.
+
+Probe 15 is the global route stage's route and slew repair alone on tree 22 (no overflow, 18.9%
+of the tracks, 800 buffers on 394 nets): setup -274.2 ps at SS on the route's parasitics before
+any setup repair, against -506.4 ps at the same point of global route 14. Its worst paths are the
+bank's again: ``rdata`` (-274.2 ps), the window data (92 of the 300 worst endpoints), the table's
+words and their gates, and ``table_data``. The worst window path now starts at the core reset
+synchronizer and crosses between the columns twice (two pairs of BUFx16f wire buffers, 81 and
+93 ps each) before the window register's load; commit 7edb5a3 gives the bank's loads a reset
+register of their own. No layout has been built from that commit yet.
+
+The four-state check (``make fourstate``) had stopped building: Icarus takes no variable index
+into a packed array inside an expression, which the pick module and the table read used since
+commits 78f0594 and 0b54c89, and the fetcher used ``rr_next`` before declaring it. Commit
+563af6e rewrites the three in the same function; the check passes again (600 cycles after reset)
+and the bench passes.

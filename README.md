@@ -90,7 +90,7 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair, and -155.9 ps after the tree on the present RTL; **missed** | top sign-off 1, top global route 13, top tree 18 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), and on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19 and 22, global route probe 15 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
@@ -129,9 +129,23 @@ latency 16. The top's logic is 44,884 cells after them. Commit 3c9638f answers t
 window data (-1,165 ps on the route's parasitics): the register bank keeps two copies of the
 request address, one beside the local address table and one beside the rest of the bank, and
 takes a request one cycle later. The bench passes (13 of 13, latency 16); the longest APB
-transfer stays at 13 `pclk` cycles (run bist), and run apb_reset's longest goes from 8 to 9.
+transfer stays at 13 `pclk` cycles (run bist), and run apb_reset's longest goes from 8 to 9. Commit
+7edb5a3 gives the bank's loads a core reset register of their own, for probe 15's worst path from
+the reset synchronizer across the columns to the window data; no layout has been built from it
+yet. Commit 563af6e rewrites the pick module, the table read and a declaration in the fetcher in
+the same function, because the four-state check's Icarus build failed on them.
 
 ## Open items
+
+- The top's clock tree. The tree builder balanced the clock gates' branches and the free register
+  tree apart, and the registers spread over 286 ps at SS (tree 18), which the hold repair answered
+  with 7,499 buffers on the setup paths. `flow/lib/clock_balance.tcl` now brings every register
+  toward the median arrival after the tree (513 to 582 ps at SS in tree 22), but the hold repair
+  still takes about 5,000 buffers: on a sample path the launch and capture clocks part near the
+  root, so the 5% derate on about 360 ps of clock at FF is barely credited back
+  (runs/top_tree19.rst). Two free-tree leaves of `u_regs.u_slices` stay about 75 ps late.
+- The global route stage's setup repair on the route's parasitics spent 80 minutes in the router's
+  incremental updates for 80 ps (top global route 14).
 
 - The top misses setup. On the RTL before the registered slice answers it missed by 178.3 ps at
   SS after the global route stage's setup repair (top global route 10), led by `u_slice0`'s
@@ -202,7 +216,7 @@ transfer stays at 13 `pclk` cycles (run bist), and run apb_reset's longest goes 
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
-- The top's own logic is 51,652 cells against 42,000 (listed in `signoff/pending`).
+- The top's own logic is 44,884 cells against 42,000 (top placement 21; listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
   prerequisites of the slice's databases, so a change to it alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
