@@ -854,6 +854,24 @@ without macros, fill or taps.
      - 0
      - not run
      - not measured
+   * - top placement 25
+     - gro_top
+     - placement 21's flow on the RTL of commit 2c83f18 (44,887 logic cells)
+     - -112.5 / -142.5
+     - -500 / -868
+     - +32.8 (SS)
+     - n/a
+     - n/a
+     - 10,041
+   * - top tree 23
+     - gro_top
+     - tree 19's flow on placement 25
+     - -29.5
+     - -717
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,347
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -896,8 +914,8 @@ The deciding runs have their own records:
 - the slice's timing views read back, top placements 19 to 22, top trees 16 to 18, top global
   route 13 and top route 7: *Top placements 19 to 22, trees 16 to 18, top route 7 and the slice's
   timing views*
-- the register balance after the tree, top trees 19 to 22, top placements 23 and 24, top global
-  route 14 and global route probe 15: *Top trees 19 to 22, global route 14 and the register bank's
+- the register balance after the tree, top trees 19 to 23, top placements 23 to 25, top global
+  route 14 and global route probe 15: *Top trees 19 to 23, global route 14 and the register bank's
   address*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the

@@ -1,4 +1,4 @@
-Top trees 19 to 22, global route 14 and the register bank's address
+Top trees 19 to 23, global route 14 and the register bank's address
 ====================================================================
 
 Tree 18 on placement 21 read -155.9 ps at SS after the tree. Its worst path, from the issue
@@ -136,3 +136,15 @@ into a packed array inside an expression, which the pick module and the table re
 commits 78f0594 and 0b54c89, and the fetcher used ``rr_next`` before declaring it. Commit
 563af6e rewrites the three in the same function; the check passes again (600 cycles after reset)
 and the bench passes.
+
+Placement 25 and tree 23
+------------------------
+
+Placement 25 and tree 23 are the same flow on the RTL of commit 2c83f18 (44,887 logic cells), with
+the bank's reset register. Placement 25 reads -112.5 ps with ideal clocks: its worst path runs
+from the last flop of a scan chain in ``u_writer.g_queue[0]`` to port ``scan_out[19]`` through
+eight wire buffers, and the worst register path (-84.7 ps with the skew allowance) from
+``bank_addr[9]`` through the window region's decode to the window data. Tree 23 reads -29.5 ps at
+SS (-0.72 ns in all) after the balance (522 to 694 ps, median 540 ps) and 5,287 hold buffers, led
+by the write buffer's beat data and ``skid_count`` into ``u_egress0`` and by ``s_axis_tdata`` into
+the parser's ``in_barrier``. No global route has been run on it.
