@@ -187,6 +187,17 @@ module gro_regs_bank (
   assign entry = bank_addr[7:5];
   assign field = bank_addr[4:2];
 
+  // The window data words' write decode is registered beside the address copy, from the same
+  // address, so that each word's clock gate enable takes a flop and the state alone. Decoded
+  // from bank_addr, the enable missed by 82.9 ps after top tree 24.
+  logic [7:0] window_hit;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      window_hit[i] <= (addr[11:5] == 7'h1B) && (addr[4:2] == 3'(i));
+    end
+  end
+
   // the same decode beside the table
   logic       table_region;
   logic [2:0] table_entry;
@@ -941,7 +952,7 @@ module gro_regs_bank (
     logic        window_clk;
     logic [31:0] data;
 
-    assign host_load = clear || (local_write && window_region && field == 3'(i));
+    assign host_load = clear || (local_write && window_hit[i]);
     assign slice_load = slice_capture && (slice_word == 3'(i));
 
     gro_slice_gate u_gate (
