@@ -31,11 +31,16 @@ set east_units {gro_writer}
 set place_density 0.60
 set place_options {-routability_driven -pad_left 2 -pad_right 2}
 set place_padding 1
+# the core reset synchronizer in the middle channel
+set place_fixed flow/gro_top/place_fixed.tcl
 # A single tie cell drove 159 inputs across the top, and sign-off read 5.5 ns of slew on its net
 # (top route 3's database).
 set tie_pins {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 # a buffer beside each slice pin of a net that reaches several slices
 set split_block_inputs BUFx4_ASAP7_75t_L
+# a pair of inverters in the channel that each net between the side columns must take
+# (flow/lib/channel_buffers.tcl)
+set channel_buffer INVx4_ASAP7_75t_L
 # port buffers, placed toward their logic
 set resize_extra flow/gro_top/resize.tcl
 

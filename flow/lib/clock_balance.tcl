@@ -35,6 +35,14 @@ foreach {name value} {
 
 source flow/lib/port_clock.tcl
 
+# With partitions, a feed's wire is counted along the route it must take around them
+# (flow/lib/channels.tcl): counted straight, feeds from the east column reached the west column's
+# leaves over a slice, where the router found no horizontal track (top global route probe 16).
+if {[info exists blocks] && [llength $blocks] > 0} {
+  source flow/lib/channels.tcl
+  channels_init $blocks
+}
+
 # the registers of a clock, macros and clock gates aside, with their arrivals
 proc clock_balance_registers {clock} {
   set registers {}
@@ -177,6 +185,11 @@ proc clock_balance_lift {iterm advance index sources} {
       continue
     }
     set distance [expr {(abs($dx - $px) + abs($dy - $py)) / double($units)}]
+    if {[info exists ::channels_list]} {
+      set from [list [expr {$dx / double($units)}] [expr {$dy / double($units)}]]
+      set to [list [expr {$px / double($units)}] [expr {$py / double($units)}]]
+      set distance [expr {$distance + [lindex [channels_detour $from $to] 1]}]
+    }
     if {$distance > $::clock_balance_max_um} {
       continue
     }

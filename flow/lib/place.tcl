@@ -15,6 +15,11 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 source $platform/setRC.tcl
 set_routing_layers -signal $min_layer-$max_layer
 
+# a level may fix some cells before the placer starts
+if {[info exists place_fixed]} {
+  source $place_fixed
+}
+
 # cells first, then the pins against them, then cells again
 if {![info exists place_options]} { set place_options {} }
 global_placement -skip_io -density $place_density {*}$place_options

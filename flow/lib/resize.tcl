@@ -36,6 +36,13 @@ if {[info exists resize_extra]} {
   source $resize_extra
 }
 
+# a level with partitions may buffer the nets that must detour between them
+if {[info exists channel_buffer]} {
+  set block [ord::get_db_block]
+  source flow/lib/channel_buffers.tcl
+  global_connect
+}
+
 # drivers and fanout, then setup with the tree's expected skew as margin, then legal rows
 if {![info exists repair_design_options]} {
   set repair_design_options {}

@@ -1,0 +1,169 @@
+# A net between the side columns cannot cross a slice: the slices block M1 to M6 and M7 runs
+# north to south, so its route turns into a channel between two slices, or into the band south
+# or north of the stack (flow/lib/channels.tcl). The placement estimate draws such a net straight
+# over the slice, and each crossing read 380 to 610 ps on the global route's parasitics against
+# about 100 ps in the estimate (top global route 14). The repairs place their buffers on the
+# estimate's tree too, and a buffer that lands over a slice is legalized to whichever column edge
+# is nearer, so that repaired nets crossed the stack again (top global route probe 16).
+#
+# Each load that lies in another region than its driver is therefore reached through inverters
+# at the mouths of the channel that its route takes:
+# - west to east or back: one inverter at the channel's mouth on the driver's side and one at
+#   the mouth on the loads' side, so that every net of the chain lies in one column or along the
+#   channel;
+# - between a column and a cell in a channel: two inverters at that channel's mouth on the
+#   column's side.
+# Every estimate and repair after this sees the wire that the router will lay, and buffers that a
+# repair adds stay in the region of their net. The timing repair removes buffers whose removal
+# shortens the estimate, and a buffer held by dont_touch stops the slew repair (RSZ-3006) and the
+# grid connection, so the cells are inverters, which it keeps.
+#
+# Inputs: $block, $blocks (the partitions' masters), $channel_buffer (the inverter's master).
+
+source flow/lib/channels.tcl
+channels_init $blocks
+set cb_dbu $::channels_dbu
+set cb_master [[ord::get_db] findMaster $channel_buffer]
+if {$cb_master eq "NULL"} {
+  error "channel buffers: no master $channel_buffer"
+}
+set cb_width [expr {[$cb_master getWidth] / $cb_dbu}]
+puts [format "channel buffers: stack x %.2f to %.2f um, %d channels" $::channels_x0 $::channels_x1 [llength $::channels_list]]
+
+# a pin's point: the cell's centre, or for a partition's pin the point just outside the stack on
+# the pin's side
+proc cb_point {iterm} {
+  global cb_dbu blocks
+  if {[[[$iterm getInst] getMaster] getName] in $blocks} {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $cb_dbu}]
+    set x [expr {$x < ($::channels_x0 + $::channels_x1) / 2.0 ? $::channels_x0 - 0.01 : $::channels_x1 + 0.01}]
+  } else {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $cb_dbu}]
+  }
+  return [list $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $cb_dbu}]]
+}
+
+# a place at a channel's mouth on one side, spread over the channel's rows
+set cb_golden 0.6180339887
+set cb_placed 0
+proc cb_mouth {channel side} {
+  global cb_placed cb_golden cb_width
+  lassign [lindex $::channels_list $channel] a b
+  set fraction [expr {fmod(($cb_placed + 1) * $cb_golden, 1.0)}]
+  incr cb_placed
+  set y [expr {$a + 0.5 + ($b - $a - 1.0) * $fraction}]
+  if {$side eq "W"} {
+    set x [expr {$::channels_x0 - 1.0 - 2 * $cb_width}]
+  } else {
+    set x [expr {$::channels_x1 + 1.0}]
+  }
+  return [list $x $y]
+}
+
+proc cb_inverter {name point} {
+  global block cb_master cb_dbu
+  lassign $point x y
+  set inst [odb::dbInst_create $block $cb_master $name]
+  $inst setLocation [expr {round($x * $cb_dbu)}] [expr {round($y * $cb_dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc cb_connect {inst input output} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $input
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $output
+    }
+  }
+}
+
+set cb_count 0
+set cb_nets 0
+set cb_loads 0
+set cb_cross 0
+set cb_mouths 0
+set cb_clock_nets {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend cb_clock_nets [get_full_name $source]
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getName] in $cb_clock_nets || [$net isSpecial]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  # nets that ports drive or that drive ports are left to the port buffers
+  if {$driver eq "" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set p [cb_point $driver]
+  set from [channels_region $p]
+  set groups [dict create]
+  foreach load $loads {
+    set q [cb_point $load]
+    set to [channels_region $q]
+    if {$to eq $from || $from eq "S" || $to eq "S"} {
+      continue
+    }
+    if {$from in {W E} && $to in {W E}} {
+      set channel [lindex [channels_detour $p $q] 0]
+      dict lappend groups [list cross $channel $from $to] $load
+    } elseif {$from in {W E}} {
+      # a column's driver and a load in a channel: only where the load's channel lies beside
+      # neither end of a straight route
+      set channel [string range $to 1 end]
+      lassign [lindex $::channels_list $channel] a b
+      if {[lindex $p 1] < $a - 5.0 || [lindex $p 1] > $b + 5.0} {
+        dict lappend groups [list mouth $channel $from] $load
+      }
+    } elseif {$to in {W E}} {
+      set channel [string range $from 1 end]
+      lassign [lindex $::channels_list $channel] a b
+      if {[lindex $q 1] < $a - 5.0 || [lindex $q 1] > $b + 5.0} {
+        dict lappend groups [list mouth $channel $to] $load
+      }
+    }
+  }
+  if {[dict size $groups] == 0} {
+    continue
+  }
+  incr cb_nets
+  dict for {key pins} $groups {
+    set first [lindex $key 0]
+    set channel [lindex $key 1]
+    if {$first eq "cross"} {
+      set a [cb_inverter channel_inv_${cb_count}_a [cb_mouth $channel [lindex $key 2]]]
+      set b [cb_inverter channel_inv_${cb_count}_b [cb_mouth $channel [lindex $key 3]]]
+      incr cb_cross
+    } else {
+      set point [cb_mouth $channel [lindex $key 2]]
+      set a [cb_inverter channel_inv_${cb_count}_a $point]
+      set b [cb_inverter channel_inv_${cb_count}_b [list [expr {[lindex $point 0] + $cb_width}] [lindex $point 1]]]
+      incr cb_mouths
+    }
+    set middle [odb::dbNet_create $block channel_mid_$cb_count]
+    set local [odb::dbNet_create $block channel_net_$cb_count]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $local
+    }
+    cb_connect $a $net $middle
+    cb_connect $b $middle $local
+    incr cb_count
+    incr cb_loads [llength $pins]
+  }
+}
+puts "channel buffers: $cb_nets nets leave their region, $cb_cross crossings and $cb_mouths channel mouths, [expr {2 * $cb_count}] inverters for $cb_loads loads"
