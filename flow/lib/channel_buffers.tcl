@@ -22,6 +22,10 @@
 
 source flow/lib/channels.tcl
 channels_init $blocks
+# Global placement leaves some cells over the slices, where the legalizer later puts them at
+# whichever edge is nearest; the regions are read from legal places (top global route probe 18:
+# the slice write data left the east column through placement buffers that had stood over a slice).
+detailed_placement
 set cb_dbu $::channels_dbu
 set cb_master [[ord::get_db] findMaster $channel_buffer]
 if {$cb_master eq "NULL"} {
