@@ -942,8 +942,11 @@ module gro_regs_bank (
   assign slice_word = open_step[0][2:0] - 3'd4;
   assign access_word = {128'd0, access_rdata};
 
-  // A host write and a slice capture fall in different states, so one word bus serves both
-  assign host_any = clear || (local_write && window_region);
+  // A host write and a slice capture fall in different states, so one word bus serves both. The
+  // select takes the registered word decode, whose OR is the window region: decoded from
+  // bank_addr, it crossed to the slice answers' registers in the west column and back (top tree
+  // 27: -47.5 ps).
+  assign host_any = clear || (local_write && (window_hit != 8'd0));
   assign fill = host_any ? value : op_rdata[window_slice];
 
   for (genvar i = 0; i < 8; i++) begin : g_window
