@@ -49,21 +49,64 @@ proc cb_point {iterm} {
   return [list $x [expr {([$box yMin] + [$box yMax]) / 2.0 / $cb_dbu}]]
 }
 
-# a place at a channel's mouth on one side, spread over the channel's rows
+# A place at a channel's mouth on one side, spread over the channel's rows and a few microns
+# beyond them, and up to 12 um into the column: placed in a strip 1 um wide beside the stack, the
+# inverters of the middle channel left 595 units of overflow at its west mouth after three
+# congestion iterations (top global route probe 20).
 set cb_golden 0.6180339887
+set cb_silver 0.4142135624
 set cb_placed 0
 proc cb_mouth {channel side} {
-  global cb_placed cb_golden cb_width
+  global cb_placed cb_golden cb_silver cb_width
   lassign [lindex $::channels_list $channel] a b
-  set fraction [expr {fmod(($cb_placed + 1) * $cb_golden, 1.0)}]
   incr cb_placed
-  set y [expr {$a + 0.5 + ($b - $a - 1.0) * $fraction}]
+  set across [expr {fmod($cb_placed * $cb_golden, 1.0)}]
+  set deep [expr {fmod($cb_placed * $cb_silver, 1.0)}]
+  set y [expr {$a - 3.0 + ($b - $a + 6.0) * $across}]
+  set inset [expr {1.0 + 11.0 * $deep}]
   if {$side eq "W"} {
-    set x [expr {$::channels_x0 - 1.0 - 2 * $cb_width}]
+    set x [expr {$::channels_x0 - $inset - 2 * $cb_width}]
   } else {
-    set x [expr {$::channels_x1 + 1.0}]
+    set x [expr {$::channels_x1 + $inset}]
   }
   return [list $x $y]
+}
+
+# The channel for a crossing: the one with the shortest detour among those that still have room,
+# so that no channel takes more than cb_channel_cap crossings while another one's detour is at
+# most cb_channel_slack um longer.
+if {![info exists cb_channel_cap]} {
+  set cb_channel_cap 120
+}
+set cb_channel_slack 150.0
+array set cb_channel_load {}
+proc cb_cross_channel {p q} {
+  global cb_channel_cap cb_channel_slack cb_channel_load
+  lassign [channels_detour $p $q] best best_extra
+  set choices {}
+  set index 0
+  foreach channel $::channels_list {
+    lassign $channel a b
+    set ya [expr {min(max([lindex $p 1], $a), $b)}]
+    set yb [expr {min(max([lindex $q 1], $a), $b)}]
+    set route [expr {abs([lindex $p 1] - $ya) + abs($ya - $yb) + abs($yb - [lindex $q 1])}]
+    lappend choices [list $index [expr {$route - abs([lindex $p 1] - [lindex $q 1])}]]
+    incr index
+  }
+  foreach choice [lsort -real -index 1 $choices] {
+    lassign $choice index extra
+    if {$extra > $best_extra + $cb_channel_slack} {
+      break
+    }
+    if {![info exists cb_channel_load($index)]} {
+      set cb_channel_load($index) 0
+    }
+    if {$cb_channel_load($index) < $cb_channel_cap} {
+      incr cb_channel_load($index)
+      return $index
+    }
+  }
+  return $best
 }
 
 proc cb_inverter {name point} {
@@ -116,6 +159,7 @@ foreach net [$block getNets] {
   set p [cb_point $driver]
   set from [channels_region $p]
   set groups [dict create]
+  set pending [dict create]
   foreach load $loads {
     set q [cb_point $load]
     set to [channels_region $q]
@@ -123,8 +167,7 @@ foreach net [$block getNets] {
       continue
     }
     if {$from in {W E} && $to in {W E}} {
-      set channel [lindex [channels_detour $p $q] 0]
-      dict lappend groups [list cross $channel $from $to] $load
+      dict lappend pending [list $from $to] $load
     } elseif {$from in {W E}} {
       # a column's driver and a load in a channel: only where the load's channel lies beside
       # neither end of a straight route
@@ -140,6 +183,19 @@ foreach net [$block getNets] {
         dict lappend groups [list mouth $channel $to] $load
       }
     }
+  }
+  # the crossing loads of one direction share a channel, chosen from their mean position
+  dict for {direction pins} $pending {
+    set y 0.0
+    set x 0.0
+    foreach pin $pins {
+      lassign [cb_point $pin] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set q [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+    set channel [cb_cross_channel $p $q]
+    dict set groups [list cross $channel {*}$direction] $pins
   }
   if {[dict size $groups] == 0} {
     continue
@@ -169,5 +225,8 @@ foreach net [$block getNets] {
     incr cb_count
     incr cb_loads [llength $pins]
   }
+}
+foreach index [lsort -integer [array names cb_channel_load]] {
+  puts "channel buffers: channel $index takes $cb_channel_load($index) crossings"
 }
 puts "channel buffers: $cb_nets nets leave their region, $cb_cross crossings and $cb_mouths channel mouths, [expr {2 * $cb_count}] inverters for $cb_loads loads"
