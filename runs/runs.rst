@@ -872,6 +872,150 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,347
+   * - slice sign-off 5
+     - gro_slice
+     - slice layout 2's flow rebuilt from the committed files (six threads, eight for the detailed route), full sign-off: SIGNOFF PASS, 29 checks
+     - +1.5
+     - 0
+     - +2.5
+     - 0
+     - 0 (router), pass (sign-off)
+     - 7,971
+   * - top placement 26
+     - gro_top
+     - placement 21's flow on the RTL of commit d014718 with one pair of channel inverters mid-channel for each crossing load, seven threads
+     - -46.8 / -76.8
+     - -265 / -1,617
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,164
+   * - top tree 24
+     - gro_top
+     - tree 19's flow on placement 26
+     - -82.9
+     - -17,527
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,396
+   * - top global route probe 16
+     - gro_top
+     - route on tree 24 with three congestion iterations, then slew repair
+     - -224.0
+     - -79,100
+     - not measured
+     - 2,598
+     - not run
+     - not measured
+   * - top global route probe 17
+     - gro_top
+     - probe 16 with fifty congestion iterations; stopped in a second round of iterations
+     - not reached
+     - not reached
+     - not reached
+     - not resolved
+     - not run
+     - not measured
+   * - top placement 27
+     - gro_top
+     - inverters at the channel mouths, the reset synchronizer fixed in the middle channel, RTL of commit cd85f97 (44,964 logic cells)
+     - -44.0 / -74.0
+     - -49 / -359
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,110
+   * - top tree 25
+     - gro_top
+     - tree 19's flow on placement 27, the balance's feeds counted around the stack
+     - -33.5
+     - -3,655
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,303
+   * - top global route probe 18
+     - gro_top
+     - route on tree 25 with three congestion iterations
+     - not measured
+     - not measured
+     - not measured
+     - 6,708
+     - not run
+     - not measured
+   * - top placement 28
+     - gro_top
+     - placement 27 with the regions read after a legalization (resize stage at twelve threads)
+     - -6.0 / -36.0
+     - -10 / -452
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,122
+   * - top tree 26
+     - gro_top
+     - tree 25's flow on placement 28, twelve threads
+     - -48.0
+     - -3,698
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,315
+   * - top global route probe 19
+     - gro_top
+     - route on tree 26 with fifty congestion iterations; stopped after eleven
+     - not reached
+     - not reached
+     - not reached
+     - not resolved
+     - not run
+     - not measured
+   * - top global route probe 20
+     - gro_top
+     - route on tree 26 with three congestion iterations
+     - not measured
+     - not measured
+     - not measured
+     - 595
+     - not run
+     - not measured
+   * - top placement 29
+     - gro_top
+     - placement 28 with the inverters spread over each mouth and at most 120 crossings a channel
+     - +3.3 / -26.7
+     - 0 / -522
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,130
+   * - top tree 27
+     - gro_top
+     - tree 25's flow on placement 29
+     - -47.5
+     - -6,490
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,323
+   * - top global route probe 21
+     - gro_top
+     - the global route stage's route and slew repair alone on tree 27
+     - -93.3 before setup repair
+     - -9,973
+     - not measured
+     - 0
+     - not run
+     - not measured
+   * - top placement 30
+     - gro_top
+     - placement 29's flow on the RTL of commit 85d1bb5 (44,930 logic cells), twelve threads
+     - -11.2 / -41.2
+     - -11 / -496
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,185
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -917,8 +1061,11 @@ The deciding runs have their own records:
 - the register balance after the tree, top trees 19 to 23, top placements 23 to 25, top global
   route 14 and global route probe 15: *Top trees 19 to 23, global route 14 and the register bank's
   address*
+- the slice rebuilt (slice sign-off 5), the channel inverters, top placements 26 to 29, top trees
+  24 to 27 and global route probes 16 to 21: *Channel inverters between the columns: top
+  placements 26 to 29, trees 24 to 27*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 20, ``gro_slice.route.png`` from the
+placed databases of slice placement 8 and top placement 30, ``gro_slice.route.png`` from the
 final database of slice route 1, and ``gro_top.route.png`` from the final database of top
 sign-off 1.

@@ -15,7 +15,8 @@ egress banks and one 256x64 free-buffer cache at the top.
 
 **The design is not signed off.** The slice is: slice layout 2 has been taken through scan, clock
 tree, routing, an ECO, fill and its stream, and `signoff run` passes on it in full (slice
-sign-off 4, run again on the present RTL and bench). The top has been taken to a stream and through a full `signoff run` once (top
+sign-off 4, run again on the present RTL and bench, and slice sign-off 5 on the same layout
+rebuilt from the committed files, with the same figures). The top has been taken to a stream and through a full `signoff run` once (top
 sign-off 1), on a route that had not ended: the first part of top route 6, with 6,873 router
 markers, and without the route ECO that was to follow it. That run fails in nine checks, listed
 in `signoff/pending` and in the open items below, except `levels`, which failed because the
@@ -90,7 +91,7 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
 | hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), and on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19 and 22, global route probe 15 |
+| core clock at SS, top | 888 ps, WNS >= 0 | -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
@@ -100,10 +101,10 @@ views are typical only, so every path through an SRAM is an estimate.
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 2 (`routing`), `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.47% against its 0.5% share (pass, slice sign-off 2); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate) | slice sign-off; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off 2 (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 44,884 logic cells synthesized, **over** | top placement 21 (`cell_mix.txt`) |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 44,930 logic cells synthesized, **over** | top placement 30 (`cell_mix.txt`) |
 | mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20; every survivor answered in runs/mutant_survivors.rst | `signoff run --only mutants` on the bench of commit f260556 |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 4, on slice layout 2 with the present RTL and bench (`runs/signoff.csv`) |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 4, on slice layout 2 with the present RTL and bench (`runs/signoff.csv`), and slice sign-off 5 on the rebuilt layout |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
 
 ## RTL freeze
@@ -133,7 +134,11 @@ transfer stays at 13 `pclk` cycles (run bist), and run apb_reset's longest goes 
 7edb5a3 gives the bank's loads a core reset register of their own, for probe 15's worst path from
 the reset synchronizer across the columns to the window data; no layout has been built from it
 yet. Commit 563af6e rewrites the pick module, the table read and a declaration in the fetcher in
-the same function, because the four-state check's Icarus build failed on them.
+the same function, because the four-state check's Icarus build failed on them. Commits cd85f97
+and 85d1bb5 register the window data words' write decode beside the bank's address copy and take
+the window data's clock gate enables and fill select from it, for the window paths of top tree 24
+and tree 27, cycle for cycle as before (bench 13 of 13, latency 16, `make fourstate` passes); the
+top's logic is 44,964 cells after the first and 44,930 after the second.
 
 ## Open items
 
@@ -144,6 +149,17 @@ the same function, because the four-state check's Icarus build failed on them.
   still takes about 5,000 buffers: on a sample path the launch and capture clocks part near the
   root, so the 5% derate on about 360 ps of clock at FF is barely credited back
   (runs/top_tree19.rst). Two free-tree leaves of `u_regs.u_slices` stay about 75 ps late.
+- Nets between the side columns are now reached through inverters at the mouths of the channel
+  that their route takes (`flow/lib/channel_buffers.tcl`, in the resize stage), so that the
+  placement estimate and the repairs see the detour that the router lays; before setup repair,
+  global route probe 21 read -93.3 ps against probe 15's -274.2 ps, with no overflow
+  (runs/top_channels.rst). The inverters are placed after global placement, so the placer still
+  chooses each cell's column on the straight estimate: the register block's slice request flops
+  stand beside the bank in the east column, away from the slices' pins. The core reset
+  synchronizer stands fixed in the middle channel, about 340 um of route from the south slice's
+  `rst_n` pin (-93.4 ps on probe 21 before setup repair). No global route stage with its repairs
+  has run on these trees, and the top runs of this record read the slice's views from its
+  global-routed database, not its final one.
 - The global route stage's setup repair on the route's parasitics spent 80 minutes in the router's
   incremental updates for 80 ps (top global route 14).
 
