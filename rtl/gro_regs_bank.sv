@@ -719,6 +719,13 @@ module gro_regs_bank (
   logic [31:0] merged;
 
   assign local_write = (state == LOCAL) && write && !forwarded && !error;
+
+  // A window word's address is never forwarded (bits 11:10 are 00), so a window write leaves
+  // the forward decode out and takes the registered word decode alone: through local_write,
+  // bank_addr[10] still reached the window data by way of the west column (top tree 28: -54.2 ps).
+  logic        window_write;
+
+  assign window_write = (state == LOCAL) && write && !error;
   assign merged = merge(rdata, wdata, strb);
 
   // a core reset loads every register through its write enable, so that the wide words can sit
@@ -946,7 +953,7 @@ module gro_regs_bank (
   // select takes the registered word decode, whose OR is the window region: decoded from
   // bank_addr, it crossed to the slice answers' registers in the west column and back (top tree
   // 27: -47.5 ps).
-  assign host_any = clear || (local_write && (window_hit != 8'd0));
+  assign host_any = clear || (window_write && (window_hit != 8'd0));
   assign fill = host_any ? value : op_rdata[window_slice];
 
   for (genvar i = 0; i < 8; i++) begin : g_window
@@ -955,7 +962,7 @@ module gro_regs_bank (
     logic        window_clk;
     logic [31:0] data;
 
-    assign host_load = clear || (local_write && window_hit[i]);
+    assign host_load = clear || (window_write && window_hit[i]);
     assign slice_load = slice_capture && (slice_word == 3'(i));
 
     gro_slice_gate u_gate (
