@@ -1016,6 +1016,15 @@ without macros, fill or taps.
      - n/a
      - n/a
      - 10,185
+   * - top tree 28
+     - gro_top
+     - tree 25's flow on placement 30, twelve threads
+     - -57.9
+     - -5,657
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 10,374
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -1063,7 +1072,7 @@ The deciding runs have their own records:
   address*
 - the slice rebuilt (slice sign-off 5), the channel inverters, top placements 26 to 29, top trees
   24 to 27 and global route probes 16 to 21: *Channel inverters between the columns: top
-  placements 26 to 29, trees 24 to 27*
+  placements 26 to 29, trees 24 to 27*; top placement 30 and tree 28 there too
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 30, ``gro_slice.route.png`` from the

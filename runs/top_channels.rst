@@ -120,6 +120,13 @@ twelve threads: -11.2 ps with ideal clocks and -41.2 ps with the skew allowance,
 ``u_slices``'s acknowledge to request loop, with 772 nets leaving their region (325 crossings and
 453 channel mouths). ``gro_top.place.png`` shows it.
 
+Tree 28 on it read -57.9 ps and -5.66 ns at SS after the tree, with 4,107 hold buffers, led by the
+slice answers into the window data (-57.9 ps) and by ``bank_addr[10]`` into the window data
+(-54.2 ps): through the local write term, which holds the forward decode, the address still
+reached the window data by way of the west column. Commit 21658ab leaves the forward decode out of
+a window write, since a window word's address is never forwarded; no layout has been built from
+it.
+
 The inverters are placed after global placement, so the placer still decides each cell's column
 on the straight estimate: the slice requests stand beside the bank, whose terms they take, and
 not beside the slice pins. A placement that sees the channels is not built.

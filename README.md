@@ -138,7 +138,10 @@ the same function, because the four-state check's Icarus build failed on them. C
 and 85d1bb5 register the window data words' write decode beside the bank's address copy and take
 the window data's clock gate enables and fill select from it, for the window paths of top tree 24
 and tree 27, cycle for cycle as before (bench 13 of 13, latency 16, `make fourstate` passes); the
-top's logic is 44,964 cells after the first and 44,930 after the second.
+top's logic is 44,964 cells after the first and 44,930 after the second. Commit 21658ab
+leaves the forward decode out of a window write, since a window word's address is never
+forwarded, for the window path of top tree 28 (-54.2 ps from `bank_addr[10]`); the equality rests
+on that argument and on the bench (13 of 13, latency 16), and no layout has been built from it.
 
 ## Open items
 
