@@ -1025,6 +1025,24 @@ without macros, fill or taps.
      - not run
      - not run
      - 10,374
+   * - top global route probe 22
+     - gro_top
+     - the global route stage's route on tree 28; stopped in its congestion iterations after 40
+     - not reached
+     - not reached
+     - not reached
+     - not resolved
+     - not run
+     - not measured
+   * - top global route probe 23
+     - gro_top
+     - route on tree 28 with three congestion iterations
+     - not reached
+     - not reached
+     - not reached
+     - 1,075
+     - not run
+     - not measured
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -1072,7 +1090,7 @@ The deciding runs have their own records:
   address*
 - the slice rebuilt (slice sign-off 5), the channel inverters, top placements 26 to 29, top trees
   24 to 27 and global route probes 16 to 21: *Channel inverters between the columns: top
-  placements 26 to 29, trees 24 to 27*; top placement 30 and tree 28 there too
+  placements 26 to 29, trees 24 to 27*; top placement 30, tree 28 and global route probes 22 and 23 there too
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 30, ``gro_slice.route.png`` from the

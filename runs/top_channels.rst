@@ -127,6 +127,15 @@ reached the window data by way of the west column. Commit 21658ab leaves the for
 a window write, since a window word's address is never forwarded; no layout has been built from
 it.
 
+Global route probe 22 on tree 28 was still in its congestion iterations after 40 and was
+stopped. Its route with three iterations alone (probe 23) left 1,075 units of overflow, nearly
+all of it on four nets laid over the slices: two that join cells in two different channels
+(the middle channel to the ones north and south of it), which the inverters leave alone, and two,
+one of them a clock net, whose driver and load a repair of the tree stage had put at opposite
+column edges. The inverters are placed once, in the resize stage, so a later repair can still
+make a crossing; the tree stage's repairs would need the same treatment, and so would nets
+between two channels.
+
 The inverters are placed after global placement, so the placer still decides each cell's column
 on the straight estimate: the slice requests stand beside the bank, whose terms they take, and
 not beside the slice pins. A placement that sees the channels is not built.

@@ -160,7 +160,10 @@ on that argument and on the bench (13 of 13, latency 16), and no layout has been
   chooses each cell's column on the straight estimate: the register block's slice request flops
   stand beside the bank in the east column, away from the slices' pins. The core reset
   synchronizer stands fixed in the middle channel, about 340 um of route from the south slice's
-  `rst_n` pin (-93.4 ps on probe 21 before setup repair). No global route stage with its repairs
+  `rst_n` pin (-93.4 ps on probe 21 before setup repair). The inverters are placed once, in the
+  resize stage: on tree 28 the tree stage's repairs had made two crossings again, one of them on a
+  clock net, and two nets between two channels cross a slice, so that the route left 1,075 units
+  of overflow after three congestion iterations (probe 23). No global route stage with its repairs
   has run on these trees, and the top runs of this record read the slice's views from its
   global-routed database, not its final one.
 - The global route stage's setup repair on the route's parasitics spent 80 minutes in the router's
