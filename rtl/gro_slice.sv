@@ -66,7 +66,7 @@ module gro_slice
 );
 
   localparam int HOLD_DEPTH = 16;
-  localparam int HDR_DEPTH = 20;
+  localparam int HDR_DEPTH = 22;
   localparam int KEY_DEPTH = 12;
   localparam int WIDE_DEPTH = 8;
   localparam int VERDICT_DEPTH = 24;

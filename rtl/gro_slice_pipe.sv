@@ -294,8 +294,9 @@ module gro_slice_pipe
   // the state word read at l2 may name another way than the one chosen now; it is read again
   assign d_need_state = p2_sweep | d_hit | d_evict;
   assign d_state_ok = ~d_need_state | (p2_state_way == d_way);
-  // a segment that merges needs no buffer id, and a sweeper flush needs one queue entry
-  assign d_room = p2_sweep ? (queue_free != 5'd0) : (queue_free >= 5'd3);
+  // queue room: a sweeper flush takes one entry, a bypass segment two (WRITE and ALONE), any other
+  // segment up to three; a segment that merges needs no buffer id
+  assign d_room = p2_sweep ? (queue_free != 5'd0) : (queue_free >= (p2_hdr.kind[1] ? 5'd2 : 5'd3));
   assign d_ready = p2_valid & d_room & d_state_ok & (p2_sweep | (p2_done & (id_valid | d_merge)));
   assign advance = ~odd & ~halt & (~p2_valid | d_ready);
 
