@@ -9,8 +9,8 @@ simulation after the RTL was written. Every fix below is part of the specificati
 The status column gives the result of each covering run as it now stands. Testbench runs are those
 of ``make bench``, in which twelve of the thirteen runs pass with ``FLUSH_DEPTH`` 4. ``workload``
 fails on lone frames of one and two beats (*Richelieu-GRO specification*, section Throughput).
-``make model`` passes both models (``gro_cmd.m`` with 4,188,204 states in 137 s, ``gro_pipe.m``
-with 2,835,257 states in 106 s).
+``make model`` passes both models (``gro_cmd.m`` with 4,263,084 states in 159 s, ``gro_pipe.m``
+with 2,835,257 states in 110 s).
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +46,9 @@ with 2,835,257 states in 106 s).
      - The command queue holds 6 of 8 with ``awready`` low. Evicting segments queue two commands each
        and three more segments are already inside, so about eight commands reach a full queue.
      - serious
-     - The decision waits for three free entries, and backpressure comes from the header FIFO and
-       the beat buffer with round-trip headroom. Every depth from 4 to 16 is then safe.
+     - The decision waits for as many free entries as it can write (three, two for a bypass
+       segment), and backpressure comes from the header FIFO and the beat buffer with round-trip
+       headroom. Every depth from 4 to 16 is then safe.
      - ``bench: evict``, ``make model`` (``gro_cmd.m``)
      - Both pass at depth 4. The burst backs up to ``s_axis`` while AW and W are held.
    * - DR4

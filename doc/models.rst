@@ -12,7 +12,8 @@ Command protocol model
 ----------------------
 
 ``gro_cmd.m`` is a message model. The slice makes decisions for two flows and puts their commands
-(WRITE, FLUSH, ALONE) in its queue. The writer takes commands from the queue head. A WRITE becomes a
+(WRITE, FLUSH, ALONE) in its queue. A bypass segment, which has no flow key, is drawn on a flow
+with no open aggregate. The writer takes commands from the queue head. A WRITE becomes a
 data write on AW and W, while a FLUSH or ALONE waits in the completion queue until its data writes
 are answered, then issues the header rewrite when the aggregate holds two segments, and then the
 completion entry. Every write goes onto the queue's single AXI ID. It becomes visible in host
@@ -35,7 +36,7 @@ and a completion entry that lands on one the host has not read.
    * - buffer ids
      - 3, symmetric (scalarset)
    * - slice command queue
-     - 4 entries, 3 free needed for a decision, 1 for a sweeper flush
+     - 4 entries, 3 free needed for a decision, 2 for a bypass segment, 1 for a sweeper flush
    * - slice buffer-id FIFO
      - 2
    * - WRITE taken by the writer and not yet on AW
@@ -183,14 +184,14 @@ with ``cc -std=c11 -O2 -mcx16``). Most of each time is the liveness check.
      - time
      - state size
    * - ``gro_cmd.m``
-     - 4,188,204
-     - 16,100,284
-     - 137 s
+     - 4,263,084
+     - 16,528,956
+     - 159 s
      - 293 bits
    * - ``gro_pipe.m``
      - 2,835,257
      - 10,753,476
-     - 106 s
+     - 110 s
      - 288 bits
 
 ``make model`` fails when rumur is not on the path, when a verifier reports an error, a violated
@@ -306,6 +307,11 @@ fixes of DR3, DR7, SR1 and SR3 and the forwarding that the specification already
      - command enters a full queue (both models)
      - DR3
      - ``evict``: a queue with two free entries and a decision that writes three.
+   * - two free entries for a bypass segment (one instead)
+     - command enters a full queue (``gro_cmd.m``)
+     - DR3
+     - ``workload``: lone frames of one beat to slice 0, whose decisions meet a queue with two free
+       entries.
    * - wait for the rewrite's B
      - completion seen before the header rewrite landed
      - SR1

@@ -286,9 +286,9 @@ pool is low (see `Buffer ids`_), and with cause DRAIN while ``drain`` is high. I
 decisions like any other and are forwarded in the same way. The tick counter advances every
 AGE_TICK cycles, and the stamp is set when the aggregate opens and is not renewed by merges.
 
-The decision waits while the command queue has fewer than three free entries or, for a segment that
-opens an aggregate or is delivered alone, while the buffer-id FIFO is empty. The segments behind it
-hold their stages. The sweeper keeps running during the wait, and a sweeper flush needs one free
+The decision waits while the command queue has fewer than three free entries (two for a bypass
+segment, which writes only its WRITE and ALONE) or, for a segment that opens an aggregate or is
+delivered alone, while the buffer-id FIFO is empty. The segments behind it hold their stages. The sweeper keeps running during the wait, and a sweeper flush needs one free
 queue entry. A flush that the sweeper writes during the wait goes ahead of the waiting segment, and
 a waiting segment whose own aggregate was flushed is decided as a miss. Segments that arrive
 during a wait collect in the header FIFO and in the beat buffer ahead of ``out_``. ``in_ready`` and
@@ -564,8 +564,8 @@ Command queue
 
 Each slice sends one ordered stream of commands to the writer on ``cmd_``, driven from the head
 register of a queue of ``FLUSH_DEPTH`` entries (parameter, legal 4 to 16). Because the decision
-waits for three free entries, every legal depth is safe. ``rtl/gro_slice.sv`` sets it to 4, the
-legal depth nearest the planned 22,000 slice cells. The run record *Slice synthesis and the flush
+waits for as many free entries as it can write, every legal depth is safe. ``rtl/gro_slice.sv``
+sets it to 4, the legal depth nearest the planned 22,000 slice cells. The run record *Slice synthesis and the flush
 depth* gives 42,745 cells at depth 4, 43,452 at 8 and 46,574 at 16, so no depth comes near the
 plan. Both ends number the ``out_`` beats modulo 256
 from reset, and that number is the beat's ring index.
@@ -1107,8 +1107,8 @@ Two Murphi models, run by ``make model`` outside CI, were checked before the sli
 ``gro_cmd.m`` covers the command protocol between a slice and the writer (order of flushes, writes,
 B responses, rewrites and completions, ring fullness, buffer ownership). ``gro_pipe.m`` covers the
 slice pipeline cycle by cycle (reads, forwarding, write-back, the sweeper and the decision wait).
-Both pass, ``gro_cmd.m`` with 4,188,204 states in 137 s and ``gro_pipe.m`` with 2,835,257 states
-in 106 s. Their sizes, what they leave out and the rules M1 to M9 that they fix are given in
+Both pass, ``gro_cmd.m`` with 4,263,084 states in 159 s and ``gro_pipe.m`` with 2,835,257 states
+in 110 s. Their sizes, what they leave out and the rules M1 to M9 that they fix are given in
 *Richelieu-GRO models*. The sections Slice pipeline and Host writer above state where the RTL
 departs from those rules.
 

@@ -4,6 +4,7 @@ const
   BUFFERS: 3;
   QUEUE_DEPTH: 4;
   DECISION_ENTRIES: 3;
+  BYPASS_ENTRIES: 2;
   FIFO_DEPTH: 2;
   PENDING_DEPTH: 2;
   AXI_DEPTH: 3;
@@ -414,6 +415,15 @@ ruleset f: flow_t do
   ==>
   begin
     close_context(f);
+    deliver_alone(f);
+  end;
+
+  -- class 2 has no flow key and flushes nothing, so it is drawn on a flow with no open aggregate,
+  -- whose completion order it then keeps
+  rule "bypass"
+    !draining & !context[f].open & queue_free() >= BYPASS_ENTRIES & fifo_count > 0
+  ==>
+  begin
     deliver_alone(f);
   end;
 
