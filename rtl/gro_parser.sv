@@ -141,10 +141,10 @@ module gro_parser
   assign in_v4 = in_type[0] & in_type[1] & in_type[3];
   assign in_v6 = in_type[0] & in_type[2] & in_type[4];
 
-  // tready falls with the core reset itself, so no beat is taken in the cycle it is asserted.
-  // a barrier msdu waits here with tready low until the slices have drained.
+  // a barrier msdu waits here with tready low until the slices have drained. The top gates the
+  // port with the core reset, so the reset is left out here to keep it off the port's path.
   assign stall = in_valid & first & ~dropping & in_type[0] & in_barrier & ~in_last & in_full & ~released;
-  assign s_axis_tready = credit & input_open & rst_n & ~hold & ~stall;
+  assign s_axis_tready = credit & input_open & ~hold & ~stall;
   assign accept = s_axis_tvalid & s_axis_tready;
   assign take = in_valid & ~hold & ~stall;
   assign free = ~in_valid | take;

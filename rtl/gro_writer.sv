@@ -439,18 +439,19 @@ module gro_writer
     tst_rdata[4] = {64'd0, freebuf_rdata};
   end
 
-  // AXI ports, every valid and ready is gated by the core reset
-  assign m_axi_awvalid = aw_valid && rst_n;
+  // AXI ports. The top gates every valid and ready with the core reset, so the reset is left out
+  // here to keep it off the ports' paths.
+  assign m_axi_awvalid = aw_valid;
   assign m_axi_awid = {2'b00, aw_queue};
   assign m_axi_awsize = 3'b100;
   assign m_axi_awburst = 2'b01;
-  assign m_axi_wvalid = w_valid && rst_n;
-  assign m_axi_bready = rst_n;
-  assign m_axi_arvalid = ar_valid && rst_n;
+  assign m_axi_wvalid = w_valid;
+  assign m_axi_bready = 1'b1;
+  assign m_axi_arvalid = ar_valid;
   assign m_axi_arid = 4'b0100;
   assign m_axi_arsize = 3'b100;
   assign m_axi_arburst = 2'b01;
-  assign m_axi_rready = r_ready && rst_n;
+  assign m_axi_rready = r_ready;
 
   // nothing queued or in flight
   always_ff @(posedge clk) begin
