@@ -129,15 +129,15 @@ module gro_writer_queue
   logic [CQ_DEPTH-1:0] cq_valid;
   logic [CQ_DEPTH-1:0] cq_bok;
   logic [CQ_DEPTH-1:0] cq_after;
-  logic [CQ_DEPTH-1:0] b_seen;
-  logic [5:0]          b_count_next;
   logic [5:0]          cq_btag [CQ_DEPTH];
   done_t [CQ_DEPTH-1:0] cq_entry;
   logic [PW-1:0]       cq_head;
   logic [PW-1:0]       cq_tail;
   logic [CW-1:0]       cq_count;
   logic                cq_pop;
+  logic [PW-1:0]       head_now;
   logic [1:0]          rw_step;
+  logic [1:0]          step_now;
   logic                rw_done;
   logic                rw_last;
   done_t               head_cmd;
@@ -150,11 +150,10 @@ module gro_writer_queue
   logic        ring_phase;
   logic        ring_full;
   logic        full_q;
-  logic        comp_block;
-  logic [1:0]  tag_valid;
-  logic [5:0]  tag [2];
-  logic        tag_head;
-  logic        tag_tail;
+  logic [2:0]  tag_valid;
+  logic [5:0]  tag [3];
+  logic [1:0]  tag_head;
+  logic [1:0]  tag_tail;
 
   assign accept = cmd_valid && cmd_ready;
   assign accept_write = accept && cmd_data.op == OP_WRITE;
@@ -304,13 +303,13 @@ module gro_writer_queue
   assign cmd_held = held_beats[8] || (held_beats != 9'd0 && (held_wraps ? past_first || before_last
                                                                          : past_first && before_last));
 
+  // A grant is counted a cycle after its burst is taken and the count here is a cycle older, so
+  // up to two bursts are missing from it. Below 30 keeps 32 in flight at most.
   // the pending write keeps a ring check of its own, which it hands to the slot
   logic [7:0] pending_span;
 
   assign pending_span = pending_ring_end + ~free_count[7:0];
 
-  // A grant is counted a cycle after its burst is taken and the count here is a cycle older, so
-  // up to two bursts are missing from it. Below 30 keeps 32 in flight at most.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_ready <= 1'b0;
@@ -435,10 +434,21 @@ module gro_writer_queue
     end
   end
 
-  // completion queue
-  assign head_cmd = cq_entry[cq_head];
-  assign rw_last = head_cmd.v6 ? rw_step == 2'd1 : rw_step == 2'd2;
-  assign rw_done = !head_cmd.rewrite || rw_step == 2'd3;
+  // completion queue. The head and step are read as they stand after this cycle's grant, so the
+  // head fields are loaded with the next step or entry on the grant edge itself. Whether the
+  // presented step is the last rewrite beat comes from cq_last, a register beside the fields.
+  logic       cq_last;
+  logic [1:0] step_granted;
+  logic [5:0] b_count_next;
+  logic [CQ_DEPTH-1:0] b_seen;
+
+  assign cq_pop = cq_grant && cq_done;
+  assign step_granted = cq_done ? 2'd0 : (cq_last ? 2'd3 : rw_step + 2'd1);
+  assign step_now = cq_grant ? step_granted : rw_step;
+  assign head_now = !cq_pop ? cq_head : (cq_head == PW'(CQ_DEPTH - 1)) ? '0 : cq_head + 1'b1;
+  assign head_cmd = cq_entry[head_now];
+  assign rw_last = head_cmd.v6 ? step_now == 2'd1 : step_now == 2'd2;
+  assign rw_done = !head_cmd.rewrite || step_now == 2'd3;
 
   // An entry's writes are all answered once the count with this cycle's B reaches its tag, so a
   // B that arrives now is seen by the head in the next cycle.
@@ -471,20 +481,13 @@ module gro_writer_queue
       end
 
       // the completion waits for the B of the last rewrite beat
-      if (cq_grant && !cq_done) begin
-        rw_step <= rw_step + 2'd1;
-        if (rw_last) begin
-          rw_step <= 2'd3;
-          cq_bok[cq_head] <= 1'b0;
-          cq_btag[cq_head] <= aw_count + 6'd1;
-        end
+      if (cq_grant && !cq_done && cq_last) begin
+        cq_bok[cq_head] <= 1'b0;
+        cq_btag[cq_head] <= aw_count + 6'd1;
       end
 
-      if (cq_pop) begin
+      if (cq_pop)
         cq_valid[cq_head] <= 1'b0;
-        cq_head <= (cq_head == PW'(CQ_DEPTH - 1)) ? '0 : cq_head + 1'b1;
-        rw_step <= '0;
-      end
 
       if (accept_done) begin
         cq_valid[cq_tail] <= 1'b1;
@@ -494,11 +497,11 @@ module gro_writer_queue
         cq_tail <= (cq_tail == PW'(CQ_DEPTH - 1)) ? '0 : cq_tail + 1'b1;
       end
 
+      cq_head <= head_now;
+      rw_step <= step_now;
       cq_count <= cq_count + CW'(accept_done) - CW'(cq_pop);
     end
   end
-
-  assign cq_pop = cq_grant && cq_done;
 
   for (genvar i = 0; i < CQ_DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -530,16 +533,24 @@ module gro_writer_queue
   end
 
   // completion ring. The slot after ring_slot has a register of its own, so the full check does
-  // not wait on an increment.
+  // not wait on an increment, except on a pop, where it looks a slot further ahead.
+  logic [15:0] ring_after_next;
+  logic [15:0] ring_next_after;
+  logic [15:0] slot_now;
+  logic        phase_now;
+
   assign ring_wrap = ring_after == cq_size;
   assign ring_next = ring_wrap ? 16'd0 : ring_after;
   assign ring_full = ring_next == cq_cons;
+  assign ring_after_next = ring_wrap ? 16'd1 : ring_after + 16'd1;
+  assign ring_next_after = (ring_after_next == cq_size) ? 16'd0 : ring_after_next;
+  assign slot_now = cq_pop ? ring_next : ring_slot;
+  assign phase_now = ring_phase ^ (cq_pop && ring_wrap);
 
-  // completion head, registered. The fields take their new values in the cycle after a grant or
-  // after a completion is taken into an empty queue, and that cycle makes no request, because its
-  // fields are a cycle old. They load on every edge rather than through a clock gate, whose clock
-  // comes early in the tree. Their inputs change only on the edge after a grant or after such a
-  // take, so the other loads keep the value, as the check below asserts.
+  // completion head, registered. The fields load on every edge rather than through a clock gate,
+  // whose clock comes early in the tree, and change only on a grant or after a completion is
+  // taken into an empty queue, as the check below asserts. The cycle after that take makes no
+  // request, because the entry is written on the same edge as the fields.
   logic        head_load;
   logic        head_ok;
   logic [68:0] gen_next;
@@ -551,11 +562,11 @@ module gro_writer_queue
     pos_next = 4'd0;
     offset_next = '0;
     if (rw_done) begin
-      gen_next = {head_cmd.hash, ring_phase, head_cmd.flags, head_cmd.cause, head_cmd.gso,
+      gen_next = {head_cmd.hash, phase_now, head_cmd.flags, head_cmd.cause, head_cmd.gso,
                   head_cmd.agg_len, head_cmd.buf_id};
-      offset_next = {12'd0, ring_slot};
+      offset_next = {12'd0, slot_now};
     end else begin
-      case (rw_step)
+      case (step_now)
         2'd0: begin
           gen_next[15:0] = head_cmd.ip_len;
           pos_next = head_cmd.v6 ? 4'd12 : 4'd10;
@@ -580,13 +591,15 @@ module gro_writer_queue
       head_load <= 1'b1;
       head_ok <= 1'b0;
     end else begin
-      head_load <= cq_grant || (accept_done && cq_count == CW'(cq_pop));
-      head_ok <= cq_valid[cq_head] && (cq_bok[cq_head] || b_seen[cq_head]);
+      head_load <= accept_done && cq_count == CW'(cq_pop);
+      head_ok <= cq_valid[head_now] && (cq_bok[head_now] || b_seen[head_now])
+                 && !(cq_grant && !cq_done && cq_last);
     end
   end
 
   always_ff @(posedge clk) begin
     cq_done <= rw_done;
+    cq_last <= rw_last;
     cq_gen <= gen_next;
     cq_strb <= rw_done ? 16'hffff : 16'h0003 << pos_next;
     cq_shift <= rw_done ? 4'd15 : 4'd15 - pos_next;
@@ -607,7 +620,7 @@ module gro_writer_queue
     cq_req = 1'b0;
     if (head_ok && !head_load && !b_err && room_for_burst) begin
       if (cq_done)
-        cq_req = enabled && !full_q && !comp_block && tag_valid != 2'b11;
+        cq_req = enabled && !full_q && tag_valid != 3'b111;
       else
         cq_req = 1'b1;
     end
@@ -642,6 +655,7 @@ module gro_writer_queue
   assign next_rem = slot_rem - 9'd1;
   assign next_end = slot_end;
 
+  // the full check is registered, so on a pop it takes the slot after the next one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_slot <= '0;
@@ -649,17 +663,13 @@ module gro_writer_queue
       ring_phase <= 1'b1;
       cq_full <= 1'b0;
       full_q <= 1'b1;
-      comp_block <= 1'b0;
     end else begin
       cq_full <= ring_full;
-      full_q <= ring_full;
-      comp_block <= cq_pop;
-      if (cq_pop) begin
-        ring_slot <= ring_next;
-        ring_after <= ring_wrap ? 16'd1 : ring_after + 16'd1;
-        if (ring_next == 16'd0)
-          ring_phase <= !ring_phase;
-      end
+      full_q <= cq_pop ? ring_next_after == cq_cons : ring_full;
+      ring_slot <= slot_now;
+      ring_phase <= phase_now;
+      if (cq_pop)
+        ring_after <= ring_after_next;
     end
   end
 
@@ -681,7 +691,7 @@ module gro_writer_queue
         b_count <= b_count + 6'd1;
         if (tag_valid[tag_head] && tag[tag_head] == b_count) begin
           tag_valid[tag_head] <= 1'b0;
-          tag_head <= !tag_head;
+          tag_head <= (tag_head == 2'd2) ? 2'd0 : tag_head + 2'd1;
           cq_prod <= (cq_prod + 16'd1 == cq_size) ? 16'd0 : cq_prod + 16'd1;
         end
       end
@@ -689,7 +699,7 @@ module gro_writer_queue
       if (cq_pop) begin
         tag_valid[tag_tail] <= 1'b1;
         tag[tag_tail] <= aw_count;
-        tag_tail <= !tag_tail;
+        tag_tail <= (tag_tail == 2'd2) ? 2'd0 : tag_tail + 2'd1;
       end
 
       if (b_valid && b_error)
@@ -724,8 +734,8 @@ module gro_writer_queue
       assert (!(accept_done && pending_valid))
         else $error("completion taken while a write of its queue waits in the pending register");
       assert ((cq_after & cq_bok) == '0)
-        else $error("completion marked answered before its write's last burst was granted");
-      assert (head_load || (cq_done == rw_done && cq_gen == gen_next && cq_offset == offset_next
+        else $error("completion marked ready before its write's last burst was granted");
+      assert (head_load || cq_grant || (cq_done == rw_done && cq_gen == gen_next && cq_offset == offset_next
                             && cq_strb == (rw_done ? 16'hffff : 16'h0003 << pos_next)
                             && cq_shift == (rw_done ? 4'd15 : 4'd15 - pos_next)))
         else $error("completion head fields change outside a reload cycle");
