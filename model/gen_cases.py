@@ -42,6 +42,8 @@ P_SPLIT_BASE_LO = 81
 P_SPLIT_BASE_HI = 82
 P_ALIGNED_BASE_LO = 83
 P_ALIGNED_BASE_HI = 84
+P_LAST_BEAT_BASE_LO = 85
+P_LAST_BEAT_BASE_HI = 86
 P_EPOCH_POOL = 96
 P_WORDS = 128
 
@@ -469,10 +471,20 @@ def case_workload():
         c.phase = phase
         for i in range(PSH_SEGMENTS):
             c.send(psh_flows[i % 8].seg(16, flags=ACK | PSH))
+    # both streams again with BUF_BASE 0xF0 into a block, where every copy's first burst is a
+    # single beat
+    c.phase = 13
+    for i in range(PSH_SEGMENTS):
+        c.send(psh_flows[i % 8].seg(16, flags=ACK | PSH))
+    c.phase = 14
+    for _ in range(LONE_FRAMES):
+        c.send(raw_frame(c, c.rng.randrange(49, 65)))
     c.params[P_ALIGNED_BASE_LO] = 0x00000000
     c.params[P_ALIGNED_BASE_HI] = 0x10
     c.params[P_SPLIT_BASE_LO] = 0x000000D0
     c.params[P_SPLIT_BASE_HI] = 0x10
+    c.params[P_LAST_BEAT_BASE_LO] = 0x000000F0
+    c.params[P_LAST_BEAT_BASE_HI] = 0x10
     return c
 
 

@@ -52,6 +52,8 @@ module gro_tb;
   localparam int P_SPLIT_BASE_HI = 82;
   localparam int P_ALIGNED_BASE_LO = 83;
   localparam int P_ALIGNED_BASE_HI = 84;
+  localparam int P_LAST_BEAT_BASE_LO = 85;
+  localparam int P_LAST_BEAT_BASE_HI = 86;
   localparam int P_EPOCH_POOL = 96;
 
   // march c- at one operation a cycle, over the words of the top's and of one slice's macros
@@ -680,13 +682,18 @@ module gro_tb;
   endtask
 
   // Sustained acceptance of back-to-back MSDUs of n beats must reach n in n + 1. The first half
-  // of the phase fills the egress ring, so the window runs from the last beat of the phase's
-  // middle MSDU to the last beat of its last, and must take at most n + 1 cycles a MSDU.
+  // of the phase fills the egress ring, and from then on the input runs in bursts as the ring's
+  // credit returns. The window therefore runs between the last beats of two MSDUs from the middle
+  // on after which the input stalls, where the ring stands at the same point of its credit, and
+  // must take at most n + 1 cycles a MSDU. Without two such MSDUs it runs from the middle MSDU to
+  // the last.
   task automatic measure_accept(input int p, input int n, input string figure);
     int first;
     int last;
     int count;
     int middle;
+    int start;
+    int stop;
     int beats;
     longint cycles;
     first = -1;
@@ -700,21 +707,27 @@ module gro_tb;
       end
     send_phase(p);
     middle = first + count / 2;
+    start = -1;
+    stop = -1;
+    for (int m = middle; m < last; m++)
+      if (u_mac.last_cycle[m + 1] - u_mac.last_cycle[m] > u_mac.beat_count(m + 1)) begin
+        start = start < 0 ? m : start;
+        stop = m;
+      end
+    if (stop <= start) begin
+      start = middle;
+      stop = last;
+    end
     beats = 0;
-    for (int m = middle + 1; m <= last; m++)
+    for (int m = start + 1; m <= stop; m++)
       beats += u_mac.beat_count(m);
-    cycles = u_mac.last_cycle[last] - u_mac.last_cycle[middle];
+    cycles = u_mac.last_cycle[stop] - u_mac.last_cycle[start];
     $display("FIGURE %s %0.1f", figure, 100.0 * beats / cycles);
     if (beats * (n + 1) < n * cycles) begin
       string miss;
       miss = $sformatf("%s: %0d beats of %0d-beat MSDUs accepted in %0d cycles, under %0d in %0d",
                        figure, beats, n, cycles, n, n + 1);
-      // One- and two-beat lone MSDUs miss the rate in the present RTL, an open item. The runs
-      // that sign-off takes report them, and the run given +strict fails on them.
-      if (n <= 2 && !$test$plusargs("strict"))
-        $display("MISS workload: %s", miss);
-      else
-        fail(miss);
+      fail(miss);
     end
     wait_phase(p, 60000);
   endtask
@@ -759,15 +772,18 @@ module gro_tb;
       send_phase(p + 1);
       wait_phase(p + 1, 60000);
     end
-    // lone frames of one to four beats, then PSH segments with BUF_BASE on a 256-byte block and
-    // 0xD0 into one
+    // lone frames of one to four beats, then PSH segments with BUF_BASE on a 256-byte block, 0xD0
+    // into one and 0xF0 into one, and lone four-beat frames at 0xF0
     for (int n = 1; n <= 4; n++)
       measure_accept(6 + n, n, $sformatf("lone%0d_accept_pct", n));
     move_buf_base(params[P_ALIGNED_BASE_LO], params[P_ALIGNED_BASE_HI]);
     measure_accept(11, 4, "psh8_accept_pct");
     move_buf_base(params[P_SPLIT_BASE_LO], params[P_SPLIT_BASE_HI]);
     measure_accept(12, 4, "psh8_split_accept_pct");
-    end_checks(12);
+    move_buf_base(params[P_LAST_BEAT_BASE_LO], params[P_LAST_BEAT_BASE_HI]);
+    measure_accept(13, 4, "psh8_last_beat_accept_pct");
+    measure_accept(14, 4, "lone4_last_beat_accept_pct");
+    end_checks(14);
   endtask
 
   task automatic run_latency();

@@ -11,8 +11,8 @@ module gro_tb_mac (
   output logic         s_axis_tlast
 );
 
-  localparam int MAX_BEATS = 32768;
-  localparam int MAX_MSDUS = 8192;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_MSDUS = 16384;
 
   logic [151:0] beats [MAX_BEATS];
   logic [255:0] rows [MAX_MSDUS];

@@ -5,8 +5,8 @@ module gro_tb_score (
   input longint cycle
 );
 
-  localparam int MAX_BEATS = 32768;
-  localparam int MAX_MSDUS = 8192;
+  localparam int MAX_BEATS = 65536;
+  localparam int MAX_MSDUS = 16384;
   localparam int MAX_ENTRIES = 4096;
   localparam int MAX_STREAMS = 4096;
   localparam int MAX_GROUPS = 4096;
