@@ -227,6 +227,22 @@ module gro_writer
   logic [3:0][4:0]   next_reads;
   logic [3:0][8:0]   next_rem;
   logic [3:0][3:0]   next_end;
+  logic [3:0]        data_follow;
+  logic [3:0][4:0]   follow_steps;
+  logic [3:0]        follow_rd_a;
+  logic [3:0]        follow_rd_b;
+  logic [3:0][7:0]   follow_idx_a;
+  logic [3:0][7:0]   follow_idx_b;
+  logic [3:0][15:0]  follow_strb;
+  logic [3:0]        follow_last;
+  logic [3:0]        follow_free;
+  logic [3:0][27:0]  follow_offset;
+  logic [3:0][7:0]   follow_next_hi;
+  logic [3:0][4:0]   follow_next_reads;
+  logic [3:0][8:0]   follow_next_rem;
+  logic [3:0][3:0]   follow_shift;
+  logic [3:0][7:0]   follow_nbeats;
+  logic [3:0][3:0]   follow_next_end;
   logic [3:0]        queue_idle;
 
   for (genvar q = 0; q < 4; q++) begin : g_queue
@@ -271,6 +287,22 @@ module gro_writer
       .next_reads     (next_reads[q]),
       .next_rem       (next_rem[q]),
       .next_end       (next_end[q]),
+      .data_follow    (data_follow[q]),
+      .follow_steps   (follow_steps[q]),
+      .follow_rd_a    (follow_rd_a[q]),
+      .follow_rd_b    (follow_rd_b[q]),
+      .follow_idx_a   (follow_idx_a[q]),
+      .follow_idx_b   (follow_idx_b[q]),
+      .follow_strb    (follow_strb[q]),
+      .follow_last    (follow_last[q]),
+      .follow_free    (follow_free[q]),
+      .follow_offset  (follow_offset[q]),
+      .follow_next_hi (follow_next_hi[q]),
+      .follow_next_reads(follow_next_reads[q]),
+      .follow_next_rem(follow_next_rem[q]),
+      .follow_shift   (follow_shift[q]),
+      .follow_nbeats  (follow_nbeats[q]),
+      .follow_next_end(follow_next_end[q]),
       .b_err          (b_err[q]),
       .cq_full        (cq_full[q]),
       .cq_prod        (cq_prod[q]),
@@ -324,6 +356,22 @@ module gro_writer
     .next_reads    (next_reads),
     .next_rem      (next_rem),
     .next_end      (next_end),
+    .data_follow   (data_follow),
+    .follow_steps  (follow_steps),
+    .follow_rd_a   (follow_rd_a),
+    .follow_rd_b   (follow_rd_b),
+    .follow_idx_a  (follow_idx_a),
+    .follow_idx_b  (follow_idx_b),
+    .follow_strb   (follow_strb),
+    .follow_last   (follow_last),
+    .follow_free   (follow_free),
+    .follow_offset (follow_offset),
+    .follow_next_hi(follow_next_hi),
+    .follow_next_reads(follow_next_reads),
+    .follow_next_rem(follow_next_rem),
+    .follow_shift  (follow_shift),
+    .follow_nbeats (follow_nbeats),
+    .follow_next_end(follow_next_end),
     .aw_valid      (aw_valid),
     .aw_ready      (m_axi_awready),
     .aw_queue      (aw_queue),

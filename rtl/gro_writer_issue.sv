@@ -32,6 +32,22 @@ module gro_writer_issue (
   input  logic [3:0][4:0]   next_reads,
   input  logic [3:0][8:0]   next_rem,
   input  logic [3:0][3:0]   next_end,
+  input  logic [3:0]        data_follow,
+  input  logic [3:0][4:0]   follow_steps,
+  input  logic [3:0]        follow_rd_a,
+  input  logic [3:0]        follow_rd_b,
+  input  logic [3:0][7:0]   follow_idx_a,
+  input  logic [3:0][7:0]   follow_idx_b,
+  input  logic [3:0][15:0]  follow_strb,
+  input  logic [3:0]        follow_last,
+  input  logic [3:0]        follow_free,
+  input  logic [3:0][27:0]  follow_offset,
+  input  logic [3:0][7:0]   follow_next_hi,
+  input  logic [3:0][4:0]   follow_next_reads,
+  input  logic [3:0][8:0]   follow_next_rem,
+  input  logic [3:0][3:0]   follow_shift,
+  input  logic [3:0][7:0]   follow_nbeats,
+  input  logic [3:0][3:0]   follow_next_end,
 
   output logic              aw_valid,
   input  logic              aw_ready,
@@ -123,9 +139,50 @@ module gro_writer_issue (
   logic        cont;
 
   // A grant reaches its queue a cycle after the burst is taken, and until then that side of the
-  // queue still shows the burst just taken, so it is left out for that cycle.
-  assign data_want = data_req & ~data_grant;
+  // queue still shows the burst just taken, so it is left out for that cycle. The data side is
+  // kept when the queue also holds the burst after the one taken, which is then used instead.
+  logic [3:0] follow_now;
+
+  assign follow_now = data_grant & data_follow;
+  assign data_want = data_req & ~(data_grant & ~data_follow);
   assign cq_want = cq_req & ~cq_grant;
+
+  // each queue's data fields, its next burst's in the cycle of its grant
+  logic [3:0][4:0]  q_steps;
+  logic [3:0]       q_rd_a;
+  logic [3:0]       q_rd_b;
+  logic [3:0][7:0]  q_idx_a;
+  logic [3:0][7:0]  q_idx_b;
+  logic [3:0][15:0] q_strb;
+  logic [3:0]       q_last;
+  logic [3:0]       q_free;
+  logic [3:0][27:0] q_offset;
+  logic [3:0][7:0]  q_next_hi;
+  logic [3:0][4:0]  q_next_reads;
+  logic [3:0][8:0]  q_next_rem;
+  logic [3:0][3:0]  q_shift;
+  logic [3:0][7:0]  q_nbeats;
+  logic [3:0][3:0]  q_next_end;
+
+  always_comb begin
+    for (int q = 0; q < 4; q++) begin
+      q_steps[q] = follow_now[q] ? follow_steps[q] : data_steps[q];
+      q_rd_a[q] = follow_now[q] ? follow_rd_a[q] : data_rd_a[q];
+      q_rd_b[q] = follow_now[q] ? follow_rd_b[q] : data_rd_b[q];
+      q_idx_a[q] = follow_now[q] ? follow_idx_a[q] : data_idx_a[q];
+      q_idx_b[q] = follow_now[q] ? follow_idx_b[q] : data_idx_b[q];
+      q_strb[q] = follow_now[q] ? follow_strb[q] : data_strb[q];
+      q_last[q] = follow_now[q] ? follow_last[q] : data_last[q];
+      q_free[q] = follow_now[q] ? follow_free[q] : data_free[q];
+      q_offset[q] = follow_now[q] ? follow_offset[q] : data_offset[q];
+      q_next_hi[q] = follow_now[q] ? follow_next_hi[q] : next_hi[q];
+      q_next_reads[q] = follow_now[q] ? follow_next_reads[q] : next_reads[q];
+      q_next_rem[q] = follow_now[q] ? follow_next_rem[q] : next_rem[q];
+      q_shift[q] = follow_now[q] ? follow_shift[q] : data_shift[q];
+      q_nbeats[q] = follow_now[q] ? follow_nbeats[q] : data_nbeats[q];
+      q_next_end[q] = follow_now[q] ? follow_next_end[q] : next_end[q];
+    end
+  end
 
   // A queue's data burst goes ahead of its own rewrite or completion, so a segment's first beat
   // does not wait behind its flow's flush. Once two or more completions wait they go first,
@@ -181,22 +238,22 @@ module gro_writer_issue (
     sel_next_end = '0;
     for (int q = 0; q < 4; q++) begin
       sel_comp = sel_comp | (pick_cq[q] & cq_done[q]);
-      sel_steps = sel_steps | ({5{pick_data[q]}} & data_steps[q]);
-      sel_rd_a = sel_rd_a | (pick_data[q] & data_rd_a[q]);
-      sel_rd_b = sel_rd_b | (pick_data[q] & data_rd_b[q]);
-      sel_idx_a = sel_idx_a | ({8{pick[q]}} & data_idx_a[q]);
-      sel_idx_b = sel_idx_b | ({8{pick[q]}} & data_idx_b[q]);
+      sel_steps = sel_steps | ({5{pick_data[q]}} & q_steps[q]);
+      sel_rd_a = sel_rd_a | (pick_data[q] & q_rd_a[q]);
+      sel_rd_b = sel_rd_b | (pick_data[q] & q_rd_b[q]);
+      sel_idx_a = sel_idx_a | ({8{pick[q]}} & q_idx_a[q]);
+      sel_idx_b = sel_idx_b | ({8{pick[q]}} & q_idx_b[q]);
       sel_gen = sel_gen | ({69{pick[q]}} & cq_gen[q]);
-      sel_strb = sel_strb | ({16{pick_data[q]}} & data_strb[q]) | ({16{pick_cq[q]}} & cq_strb[q]);
-      sel_shift = sel_shift | ({4{pick_data[q]}} & data_shift[q]) | ({4{pick_cq[q]}} & cq_shift[q]);
-      sel_last = sel_last | (pick_data[q] & data_last[q]);
-      sel_free = sel_free | (pick_data[q] & data_free[q]);
-      sel_nbeats = sel_nbeats | ({8{pick[q]}} & data_nbeats[q]);
-      sel_offset = sel_offset | ({28{pick_data[q]}} & data_offset[q]) | ({28{pick_cq[q]}} & cq_offset[q]);
-      sel_next_hi = sel_next_hi | ({8{pick[q]}} & next_hi[q]);
-      sel_next_reads = sel_next_reads | ({5{pick[q]}} & next_reads[q]);
-      sel_next_rem = sel_next_rem | ({9{pick[q]}} & next_rem[q]);
-      sel_next_end = sel_next_end | ({4{pick[q]}} & next_end[q]);
+      sel_strb = sel_strb | ({16{pick_data[q]}} & q_strb[q]) | ({16{pick_cq[q]}} & cq_strb[q]);
+      sel_shift = sel_shift | ({4{pick_data[q]}} & q_shift[q]) | ({4{pick_cq[q]}} & cq_shift[q]);
+      sel_last = sel_last | (pick_data[q] & q_last[q]);
+      sel_free = sel_free | (pick_data[q] & q_free[q]);
+      sel_nbeats = sel_nbeats | ({8{pick[q]}} & q_nbeats[q]);
+      sel_offset = sel_offset | ({28{pick_data[q]}} & q_offset[q]) | ({28{pick_cq[q]}} & cq_offset[q]);
+      sel_next_hi = sel_next_hi | ({8{pick[q]}} & q_next_hi[q]);
+      sel_next_reads = sel_next_reads | ({5{pick[q]}} & q_next_reads[q]);
+      sel_next_rem = sel_next_rem | ({9{pick[q]}} & q_next_rem[q]);
+      sel_next_end = sel_next_end | ({4{pick[q]}} & q_next_end[q]);
     end
   end
 

@@ -50,6 +50,23 @@ module gro_writer_queue
   output logic [8:0]  next_rem,
   output logic [3:0]  next_end,
 
+  output logic        data_follow,
+  output logic [4:0]  follow_steps,
+  output logic        follow_rd_a,
+  output logic        follow_rd_b,
+  output logic [7:0]  follow_idx_a,
+  output logic [7:0]  follow_idx_b,
+  output logic [15:0] follow_strb,
+  output logic        follow_last,
+  output logic        follow_free,
+  output logic [27:0] follow_offset,
+  output logic [7:0]  follow_next_hi,
+  output logic [4:0]  follow_next_reads,
+  output logic [8:0]  follow_next_rem,
+  output logic [3:0]  follow_shift,
+  output logic [7:0]  follow_nbeats,
+  output logic [3:0]  follow_next_end,
+
   output logic        b_err,
   output logic        cq_full,
   output logic [15:0] cq_prod,
@@ -434,6 +451,86 @@ module gro_writer_queue
     end
   end
 
+  // The burst that the slot shows after the presented one's grant, ready in the grant cycle: the
+  // rest of the write, registered on the edge after each slot load, or the first burst of the
+  // write in the pending register. The issue takes it in that cycle, so a one-beat burst leaves
+  // no gap in W before the next burst of its queue.
+  logic        follow_ok;
+  logic        follow_pending;
+  logic        slot_moved;
+  logic [7:0]  follow_hi;
+  logic [8:0]  follow_rem;
+  logic [4:0]  follow_len;
+  logic [4:0]  follow_reads;
+  logic [11:0] follow_dst_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_moved <= 1'b0;
+      follow_ok <= 1'b0;
+      follow_pending <= 1'b0;
+    end else begin
+      slot_moved <= write_direct || from_pending || data_grant;
+      follow_ok <= slot_valid && !(write_direct || from_pending || data_grant)
+                   && (!slot_final || (pending_valid && pending_ready));
+      follow_pending <= slot_final;
+    end
+  end
+
+  logic follow_clk;
+
+  gro_slice_gate u_follow_gate (
+    .clk       (clk),
+    .enable    (slot_moved),
+    .scan_en   (scan_en),
+    .gated_clk (follow_clk)
+  );
+
+  always_ff @(posedge follow_clk) begin
+    follow_hi <= slot_hi + 8'(data_len);
+    follow_rem <= rem_after;
+    follow_len <= len_after;
+    follow_reads <= reads_after;
+    follow_dst_beat <= slot_dst_beat + 12'(data_len);
+  end
+
+  logic [7:0]  next_burst_hi;
+  logic        next_burst_lo;
+  logic [8:0]  next_burst_rem;
+  logic [4:0]  next_burst_len;
+  logic [4:0]  next_burst_reads;
+  logic        next_burst_first;
+  logic [3:0]  next_burst_start;
+  logic [3:0]  next_burst_end;
+
+  always_comb begin
+    if (follow_pending) begin
+      next_burst_hi = pending_hi;
+      next_burst_lo = pending_lo;
+      next_burst_rem = pending_rem;
+      next_burst_len = pending_len;
+      next_burst_reads = pending_reads;
+      next_burst_first = 1'b1;
+      next_burst_start = pending_start;
+      next_burst_end = pending_end;
+      follow_shift = pending_shift;
+      follow_nbeats = pending_nbeats;
+      follow_offset = {pending_buf_id, pending_dst_beat};
+    end else begin
+      next_burst_hi = follow_hi;
+      next_burst_lo = slot_shift != 4'd15;
+      next_burst_rem = follow_rem;
+      next_burst_len = follow_len;
+      next_burst_reads = follow_reads;
+      next_burst_first = 1'b0;
+      next_burst_start = slot_start;
+      next_burst_end = slot_end;
+      follow_shift = slot_shift;
+      follow_nbeats = slot_nbeats;
+      follow_offset = {slot_buf_id, follow_dst_beat};
+    end
+  end
+
   // completion queue. The head and step are read as they stand after this cycle's grant, so the
   // head fields are loaded with the next step or entry on the grant edge itself. Whether the
   // presented step is the last rewrite beat comes from cq_last, a register beside the fields.
@@ -586,14 +683,24 @@ module gro_writer_queue
     end
   end
 
+  // head_near marks a head that waits for one more B response alone, and the head is requested
+  // in the cycle that response is counted, a cycle ahead of head_ok. One-beat lone MSDUs need
+  // this, since their completions must leave five cycles after their data bursts for four
+  // completion entries to keep the stream at one MSDU in two cycles. An error response keeps the
+  // request low.
+  logic head_near;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_load <= 1'b1;
       head_ok <= 1'b0;
+      head_near <= 1'b0;
     end else begin
       head_load <= accept_done && cq_count == CW'(cq_pop);
       head_ok <= cq_valid[head_now] && (cq_bok[head_now] || b_seen[head_now])
                  && !(cq_grant && !cq_done && cq_last);
+      head_near <= cq_valid[head_now] && !cq_after[head_now] && !cq_bok[head_now]
+                   && cq_btag[head_now] == b_count_next + 6'd1 && !(cq_grant && !cq_done && cq_last);
     end
   end
 
@@ -618,7 +725,7 @@ module gro_writer_queue
 
   always_comb begin
     cq_req = 1'b0;
-    if (head_ok && !head_load && !b_err && room_for_burst) begin
+    if ((head_ok || (head_near && b_valid && !b_error)) && !head_load && !b_err && room_for_burst) begin
       if (cq_done)
         cq_req = enabled && !full_q && tag_valid != 3'b111;
       else
@@ -655,6 +762,20 @@ module gro_writer_queue
   assign next_rem = slot_rem - 9'd1;
   assign next_end = slot_end;
 
+  assign data_follow = follow_ok;
+  assign follow_steps = next_burst_len - 5'd1;
+  assign follow_rd_a = next_burst_reads != 5'd0;
+  assign follow_rd_b = next_burst_lo;
+  assign follow_idx_a = next_burst_hi;
+  assign follow_idx_b = next_burst_hi - 8'd1;
+  assign follow_strb = data_strobe(next_burst_first, next_burst_start, next_burst_rem == 9'd1, next_burst_end);
+  assign follow_last = next_burst_len == 5'd1;
+  assign follow_free = next_burst_rem == 9'd1;
+  assign follow_next_hi = next_burst_hi + 8'd1;
+  assign follow_next_reads = (next_burst_reads != 5'd0) ? next_burst_reads - 5'd1 : 5'd0;
+  assign follow_next_rem = next_burst_rem - 9'd1;
+  assign follow_next_end = next_burst_end;
+
   // the full check is registered, so on a pop it takes the slot after the next one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -681,8 +802,8 @@ module gro_writer_queue
       b_err <= 1'b0;
       cq_prod <= '0;
       tag_valid <= '0;
-      tag_head <= 1'b0;
-      tag_tail <= 1'b0;
+      tag_head <= '0;
+      tag_tail <= '0;
     end else begin
       if (data_grant || cq_grant)
         aw_count <= aw_count + 6'd1;
