@@ -683,10 +683,10 @@ module gro_tb;
 
   // Sustained acceptance of back-to-back MSDUs of n beats must reach n in n + 1. The first half
   // of the phase fills the egress ring, and from then on the input runs in bursts as the ring's
-  // credit returns. The window therefore runs between the last beats of two MSDUs from the middle
-  // on after which the input stalls, where the ring stands at the same point of its credit, and
-  // must take at most n + 1 cycles a MSDU. Without two such MSDUs it runs from the middle MSDU to
-  // the last.
+  // credit returns, with one or more stalls between bursts. The window therefore runs between the
+  // last beats of two MSDUs from the middle on that end a burst, each followed by a stall and
+  // preceded by none, where the ring stands at the same point of its credit, and must take at
+  // most n + 1 cycles a MSDU. Without two such MSDUs it runs from the middle MSDU to the last.
   task automatic measure_accept(input int p, input int n, input string figure);
     int first;
     int last;
@@ -710,7 +710,8 @@ module gro_tb;
     start = -1;
     stop = -1;
     for (int m = middle; m < last; m++)
-      if (u_mac.last_cycle[m + 1] - u_mac.last_cycle[m] > u_mac.beat_count(m + 1)) begin
+      if (u_mac.last_cycle[m + 1] - u_mac.last_cycle[m] > u_mac.beat_count(m + 1)
+          && u_mac.last_cycle[m] - u_mac.last_cycle[m - 1] <= u_mac.beat_count(m)) begin
         start = start < 0 ? m : start;
         stop = m;
       end
