@@ -50,6 +50,23 @@ module gro_writer_queue
   output logic [8:0]  next_rem,
   output logic [3:0]  next_end,
 
+  output logic        data_follow,
+  output logic [4:0]  follow_steps,
+  output logic        follow_rd_a,
+  output logic        follow_rd_b,
+  output logic [7:0]  follow_idx_a,
+  output logic [7:0]  follow_idx_b,
+  output logic [15:0] follow_strb,
+  output logic        follow_last,
+  output logic        follow_free,
+  output logic [27:0] follow_offset,
+  output logic [7:0]  follow_next_hi,
+  output logic [4:0]  follow_next_reads,
+  output logic [8:0]  follow_next_rem,
+  output logic [3:0]  follow_shift,
+  output logic [7:0]  follow_nbeats,
+  output logic [3:0]  follow_next_end,
+
   output logic        b_err,
   output logic        cq_full,
   output logic [15:0] cq_prod,
@@ -129,15 +146,15 @@ module gro_writer_queue
   logic [CQ_DEPTH-1:0] cq_valid;
   logic [CQ_DEPTH-1:0] cq_bok;
   logic [CQ_DEPTH-1:0] cq_after;
-  logic [CQ_DEPTH-1:0] b_seen;
-  logic [5:0]          b_count_next;
   logic [5:0]          cq_btag [CQ_DEPTH];
   done_t [CQ_DEPTH-1:0] cq_entry;
   logic [PW-1:0]       cq_head;
   logic [PW-1:0]       cq_tail;
   logic [CW-1:0]       cq_count;
   logic                cq_pop;
+  logic [PW-1:0]       head_now;
   logic [1:0]          rw_step;
+  logic [1:0]          step_now;
   logic                rw_done;
   logic                rw_last;
   done_t               head_cmd;
@@ -150,11 +167,10 @@ module gro_writer_queue
   logic        ring_phase;
   logic        ring_full;
   logic        full_q;
-  logic        comp_block;
-  logic [1:0]  tag_valid;
-  logic [5:0]  tag [2];
-  logic        tag_head;
-  logic        tag_tail;
+  logic [2:0]  tag_valid;
+  logic [5:0]  tag [3];
+  logic [1:0]  tag_head;
+  logic [1:0]  tag_tail;
 
   assign accept = cmd_valid && cmd_ready;
   assign accept_write = accept && cmd_data.op == OP_WRITE;
@@ -304,13 +320,13 @@ module gro_writer_queue
   assign cmd_held = held_beats[8] || (held_beats != 9'd0 && (held_wraps ? past_first || before_last
                                                                          : past_first && before_last));
 
+  // A grant is counted a cycle after its burst is taken and the count here is a cycle older, so
+  // up to two bursts are missing from it. Below 30 keeps 32 in flight at most.
   // the pending write keeps a ring check of its own, which it hands to the slot
   logic [7:0] pending_span;
 
   assign pending_span = pending_ring_end + ~free_count[7:0];
 
-  // A grant is counted a cycle after its burst is taken and the count here is a cycle older, so
-  // up to two bursts are missing from it. Below 30 keeps 32 in flight at most.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_ready <= 1'b0;
@@ -435,10 +451,101 @@ module gro_writer_queue
     end
   end
 
-  // completion queue
-  assign head_cmd = cq_entry[cq_head];
-  assign rw_last = head_cmd.v6 ? rw_step == 2'd1 : rw_step == 2'd2;
-  assign rw_done = !head_cmd.rewrite || rw_step == 2'd3;
+  // The burst that the slot shows after the presented one's grant, ready in the grant cycle: the
+  // rest of the write, registered on the edge after each slot load, or the first burst of the
+  // write in the pending register. The issue takes it in that cycle, so a one-beat burst leaves
+  // no gap in W before the next burst of its queue.
+  logic        follow_ok;
+  logic        follow_pending;
+  logic        slot_moved;
+  logic [7:0]  follow_hi;
+  logic [8:0]  follow_rem;
+  logic [4:0]  follow_len;
+  logic [4:0]  follow_reads;
+  logic [11:0] follow_dst_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_moved <= 1'b0;
+      follow_ok <= 1'b0;
+      follow_pending <= 1'b0;
+    end else begin
+      slot_moved <= write_direct || from_pending || data_grant;
+      follow_ok <= slot_valid && !(write_direct || from_pending || data_grant)
+                   && (!slot_final || (pending_valid && pending_ready));
+      follow_pending <= slot_final;
+    end
+  end
+
+  logic follow_clk;
+
+  gro_slice_gate u_follow_gate (
+    .clk       (clk),
+    .enable    (slot_moved),
+    .scan_en   (scan_en),
+    .gated_clk (follow_clk)
+  );
+
+  always_ff @(posedge follow_clk) begin
+    follow_hi <= slot_hi + 8'(data_len);
+    follow_rem <= rem_after;
+    follow_len <= len_after;
+    follow_reads <= reads_after;
+    follow_dst_beat <= slot_dst_beat + 12'(data_len);
+  end
+
+  logic [7:0]  next_burst_hi;
+  logic        next_burst_lo;
+  logic [8:0]  next_burst_rem;
+  logic [4:0]  next_burst_len;
+  logic [4:0]  next_burst_reads;
+  logic        next_burst_first;
+  logic [3:0]  next_burst_start;
+  logic [3:0]  next_burst_end;
+
+  always_comb begin
+    if (follow_pending) begin
+      next_burst_hi = pending_hi;
+      next_burst_lo = pending_lo;
+      next_burst_rem = pending_rem;
+      next_burst_len = pending_len;
+      next_burst_reads = pending_reads;
+      next_burst_first = 1'b1;
+      next_burst_start = pending_start;
+      next_burst_end = pending_end;
+      follow_shift = pending_shift;
+      follow_nbeats = pending_nbeats;
+      follow_offset = {pending_buf_id, pending_dst_beat};
+    end else begin
+      next_burst_hi = follow_hi;
+      next_burst_lo = slot_shift != 4'd15;
+      next_burst_rem = follow_rem;
+      next_burst_len = follow_len;
+      next_burst_reads = follow_reads;
+      next_burst_first = 1'b0;
+      next_burst_start = slot_start;
+      next_burst_end = slot_end;
+      follow_shift = slot_shift;
+      follow_nbeats = slot_nbeats;
+      follow_offset = {slot_buf_id, follow_dst_beat};
+    end
+  end
+
+  // completion queue. The head and step are read as they stand after this cycle's grant, so the
+  // head fields are loaded with the next step or entry on the grant edge itself. Whether the
+  // presented step is the last rewrite beat comes from cq_last, a register beside the fields.
+  logic       cq_last;
+  logic [1:0] step_granted;
+  logic [5:0] b_count_next;
+  logic [CQ_DEPTH-1:0] b_seen;
+
+  assign cq_pop = cq_grant && cq_done;
+  assign step_granted = cq_done ? 2'd0 : (cq_last ? 2'd3 : rw_step + 2'd1);
+  assign step_now = cq_grant ? step_granted : rw_step;
+  assign head_now = !cq_pop ? cq_head : (cq_head == PW'(CQ_DEPTH - 1)) ? '0 : cq_head + 1'b1;
+  assign head_cmd = cq_entry[head_now];
+  assign rw_last = head_cmd.v6 ? step_now == 2'd1 : step_now == 2'd2;
+  assign rw_done = !head_cmd.rewrite || step_now == 2'd3;
 
   // An entry's writes are all answered once the count with this cycle's B reaches its tag, so a
   // B that arrives now is seen by the head in the next cycle.
@@ -471,20 +578,13 @@ module gro_writer_queue
       end
 
       // the completion waits for the B of the last rewrite beat
-      if (cq_grant && !cq_done) begin
-        rw_step <= rw_step + 2'd1;
-        if (rw_last) begin
-          rw_step <= 2'd3;
-          cq_bok[cq_head] <= 1'b0;
-          cq_btag[cq_head] <= aw_count + 6'd1;
-        end
+      if (cq_grant && !cq_done && cq_last) begin
+        cq_bok[cq_head] <= 1'b0;
+        cq_btag[cq_head] <= aw_count + 6'd1;
       end
 
-      if (cq_pop) begin
+      if (cq_pop)
         cq_valid[cq_head] <= 1'b0;
-        cq_head <= (cq_head == PW'(CQ_DEPTH - 1)) ? '0 : cq_head + 1'b1;
-        rw_step <= '0;
-      end
 
       if (accept_done) begin
         cq_valid[cq_tail] <= 1'b1;
@@ -494,11 +594,11 @@ module gro_writer_queue
         cq_tail <= (cq_tail == PW'(CQ_DEPTH - 1)) ? '0 : cq_tail + 1'b1;
       end
 
+      cq_head <= head_now;
+      rw_step <= step_now;
       cq_count <= cq_count + CW'(accept_done) - CW'(cq_pop);
     end
   end
-
-  assign cq_pop = cq_grant && cq_done;
 
   for (genvar i = 0; i < CQ_DEPTH; i++) begin : g_entry
     logic entry_clk;
@@ -530,16 +630,24 @@ module gro_writer_queue
   end
 
   // completion ring. The slot after ring_slot has a register of its own, so the full check does
-  // not wait on an increment.
+  // not wait on an increment, except on a pop, where it looks a slot further ahead.
+  logic [15:0] ring_after_next;
+  logic [15:0] ring_next_after;
+  logic [15:0] slot_now;
+  logic        phase_now;
+
   assign ring_wrap = ring_after == cq_size;
   assign ring_next = ring_wrap ? 16'd0 : ring_after;
   assign ring_full = ring_next == cq_cons;
+  assign ring_after_next = ring_wrap ? 16'd1 : ring_after + 16'd1;
+  assign ring_next_after = (ring_after_next == cq_size) ? 16'd0 : ring_after_next;
+  assign slot_now = cq_pop ? ring_next : ring_slot;
+  assign phase_now = ring_phase ^ (cq_pop && ring_wrap);
 
-  // completion head, registered. The fields take their new values in the cycle after a grant or
-  // after a completion is taken into an empty queue, and that cycle makes no request, because its
-  // fields are a cycle old. They load on every edge rather than through a clock gate, whose clock
-  // comes early in the tree. Their inputs change only on the edge after a grant or after such a
-  // take, so the other loads keep the value, as the check below asserts.
+  // completion head, registered. The fields load on every edge rather than through a clock gate,
+  // whose clock comes early in the tree, and change only on a grant or after a completion is
+  // taken into an empty queue, as the check below asserts. The cycle after that take makes no
+  // request, because the entry is written on the same edge as the fields.
   logic        head_load;
   logic        head_ok;
   logic [68:0] gen_next;
@@ -551,11 +659,11 @@ module gro_writer_queue
     pos_next = 4'd0;
     offset_next = '0;
     if (rw_done) begin
-      gen_next = {head_cmd.hash, ring_phase, head_cmd.flags, head_cmd.cause, head_cmd.gso,
+      gen_next = {head_cmd.hash, phase_now, head_cmd.flags, head_cmd.cause, head_cmd.gso,
                   head_cmd.agg_len, head_cmd.buf_id};
-      offset_next = {12'd0, ring_slot};
+      offset_next = {12'd0, slot_now};
     end else begin
-      case (rw_step)
+      case (step_now)
         2'd0: begin
           gen_next[15:0] = head_cmd.ip_len;
           pos_next = head_cmd.v6 ? 4'd12 : 4'd10;
@@ -575,18 +683,30 @@ module gro_writer_queue
     end
   end
 
+  // head_near marks a head that waits for one more B response alone, and the head is requested
+  // in the cycle that response is counted, a cycle ahead of head_ok. One-beat lone MSDUs need
+  // this, since their completions must leave five cycles after their data bursts for four
+  // completion entries to keep the stream at one MSDU in two cycles. An error response keeps the
+  // request low.
+  logic head_near;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_load <= 1'b1;
       head_ok <= 1'b0;
+      head_near <= 1'b0;
     end else begin
-      head_load <= cq_grant || (accept_done && cq_count == CW'(cq_pop));
-      head_ok <= cq_valid[cq_head] && (cq_bok[cq_head] || b_seen[cq_head]);
+      head_load <= accept_done && cq_count == CW'(cq_pop);
+      head_ok <= cq_valid[head_now] && (cq_bok[head_now] || b_seen[head_now])
+                 && !(cq_grant && !cq_done && cq_last);
+      head_near <= cq_valid[head_now] && !cq_after[head_now] && !cq_bok[head_now]
+                   && cq_btag[head_now] == b_count_next + 6'd1 && !(cq_grant && !cq_done && cq_last);
     end
   end
 
   always_ff @(posedge clk) begin
     cq_done <= rw_done;
+    cq_last <= rw_last;
     cq_gen <= gen_next;
     cq_strb <= rw_done ? 16'hffff : 16'h0003 << pos_next;
     cq_shift <= rw_done ? 4'd15 : 4'd15 - pos_next;
@@ -605,9 +725,9 @@ module gro_writer_queue
 
   always_comb begin
     cq_req = 1'b0;
-    if (head_ok && !head_load && !b_err && room_for_burst) begin
+    if ((head_ok || (head_near && b_valid && !b_error)) && !head_load && !b_err && room_for_burst) begin
       if (cq_done)
-        cq_req = enabled && !full_q && !comp_block && tag_valid != 2'b11;
+        cq_req = enabled && !full_q && tag_valid != 3'b111;
       else
         cq_req = 1'b1;
     end
@@ -642,6 +762,21 @@ module gro_writer_queue
   assign next_rem = slot_rem - 9'd1;
   assign next_end = slot_end;
 
+  assign data_follow = follow_ok;
+  assign follow_steps = next_burst_len - 5'd1;
+  assign follow_rd_a = next_burst_reads != 5'd0;
+  assign follow_rd_b = next_burst_lo;
+  assign follow_idx_a = next_burst_hi;
+  assign follow_idx_b = next_burst_hi - 8'd1;
+  assign follow_strb = data_strobe(next_burst_first, next_burst_start, next_burst_rem == 9'd1, next_burst_end);
+  assign follow_last = next_burst_len == 5'd1;
+  assign follow_free = next_burst_rem == 9'd1;
+  assign follow_next_hi = next_burst_hi + 8'd1;
+  assign follow_next_reads = (next_burst_reads != 5'd0) ? next_burst_reads - 5'd1 : 5'd0;
+  assign follow_next_rem = next_burst_rem - 9'd1;
+  assign follow_next_end = next_burst_end;
+
+  // the full check is registered, so on a pop it takes the slot after the next one
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ring_slot <= '0;
@@ -649,17 +784,13 @@ module gro_writer_queue
       ring_phase <= 1'b1;
       cq_full <= 1'b0;
       full_q <= 1'b1;
-      comp_block <= 1'b0;
     end else begin
       cq_full <= ring_full;
-      full_q <= ring_full;
-      comp_block <= cq_pop;
-      if (cq_pop) begin
-        ring_slot <= ring_next;
-        ring_after <= ring_wrap ? 16'd1 : ring_after + 16'd1;
-        if (ring_next == 16'd0)
-          ring_phase <= !ring_phase;
-      end
+      full_q <= cq_pop ? ring_next_after == cq_cons : ring_full;
+      ring_slot <= slot_now;
+      ring_phase <= phase_now;
+      if (cq_pop)
+        ring_after <= ring_after_next;
     end
   end
 
@@ -671,8 +802,8 @@ module gro_writer_queue
       b_err <= 1'b0;
       cq_prod <= '0;
       tag_valid <= '0;
-      tag_head <= 1'b0;
-      tag_tail <= 1'b0;
+      tag_head <= '0;
+      tag_tail <= '0;
     end else begin
       if (data_grant || cq_grant)
         aw_count <= aw_count + 6'd1;
@@ -681,7 +812,7 @@ module gro_writer_queue
         b_count <= b_count + 6'd1;
         if (tag_valid[tag_head] && tag[tag_head] == b_count) begin
           tag_valid[tag_head] <= 1'b0;
-          tag_head <= !tag_head;
+          tag_head <= (tag_head == 2'd2) ? 2'd0 : tag_head + 2'd1;
           cq_prod <= (cq_prod + 16'd1 == cq_size) ? 16'd0 : cq_prod + 16'd1;
         end
       end
@@ -689,7 +820,7 @@ module gro_writer_queue
       if (cq_pop) begin
         tag_valid[tag_tail] <= 1'b1;
         tag[tag_tail] <= aw_count;
-        tag_tail <= !tag_tail;
+        tag_tail <= (tag_tail == 2'd2) ? 2'd0 : tag_tail + 2'd1;
       end
 
       if (b_valid && b_error)
@@ -724,8 +855,8 @@ module gro_writer_queue
       assert (!(accept_done && pending_valid))
         else $error("completion taken while a write of its queue waits in the pending register");
       assert ((cq_after & cq_bok) == '0)
-        else $error("completion marked answered before its write's last burst was granted");
-      assert (head_load || (cq_done == rw_done && cq_gen == gen_next && cq_offset == offset_next
+        else $error("completion marked ready before its write's last burst was granted");
+      assert (head_load || cq_grant || (cq_done == rw_done && cq_gen == gen_next && cq_offset == offset_next
                             && cq_strb == (rw_done ? 16'hffff : 16'h0003 << pos_next)
                             && cq_shift == (rw_done ? 4'd15 : 4'd15 - pos_next)))
         else $error("completion head fields change outside a reload cycle");
