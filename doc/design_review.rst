@@ -7,8 +7,7 @@ review covered the changes made since, and its cases are rows SR1 to SR4. Row DR
 simulation after the RTL was written. Every fix below is part of the specification.
 
 The status column gives the result of each covering run as it now stands. Testbench runs are those
-of ``make bench``, in which twelve of the thirteen runs pass with ``FLUSH_DEPTH`` 4. ``workload``
-fails on lone frames of one and two beats (*Richelieu-GRO specification*, section Throughput).
+of ``make bench``, in which all thirteen runs pass with ``FLUSH_DEPTH`` 4.
 ``make model`` passes both models (``gro_cmd.m`` with 4,188,204 states in 137 s, ``gro_pipe.m``
 with 2,835,257 states in 106 s).
 
@@ -40,8 +39,8 @@ with 2,835,257 states in 106 s).
        excess of other traffic is absorbed by the 256-beat ring for about 256 segments, then
        accepted at n beats in n + 1.
      - ``bench: workload`` (phases with PSH on every segment and with more flows than contexts)
-     - PSH phase 82.4% (bound 80%), peak window 95.6%, merging stream 100%. The run fails on the
-       lone frames of one and two beats.
+     - PSH phase 82.5% (bound 80%), peak window 95.6%, merging stream 100%. Lone frames of one
+       to four beats and PSH copies at every measured ``BUF_BASE`` reach their n in n + 1 bound.
    * - DR3
      - The command queue holds 6 of 8 with ``awready`` low. Evicting segments queue two commands each
        and three more segments are already inside, so about eight commands reach a full queue.

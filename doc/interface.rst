@@ -782,7 +782,7 @@ Completion entry (16 bytes):
 
 Completion ring of queue q: ``CQ_SIZE_q`` entries of 16 bytes from ``CQ_BASE_q`` (16-byte aligned).
 The writer keeps its own index i of the next entry to write, which runs ahead of ``CQ_PROD`` by
-the entries still waiting for their B responses (two at most). It writes entry i only while
+the entries still waiting for their B responses (three at most). It writes entry i only while
 ``(i + 1) mod CQ_SIZE != CQ_CONS``, and advances ``CQ_PROD`` by one at each entry's B response, so
 every entry below ``CQ_PROD`` is in memory. A host that polls the phase bit may see an entry before
 ``CQ_PROD`` passes it. The phase bit is 1 on the first pass through the ring after reset and

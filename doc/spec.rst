@@ -624,25 +624,30 @@ read is issued from the command register, and a command whose beats have not all
 waits for them. The write engine issues the copy as INCR bursts of 16-byte beats with exact strobes,
 no burst crossing a 4 KB boundary. The buffer address is ``BUF_BASE + buf_id * 65536``. The
 bursts of the four queues are taken one at a time in round-robin order. A queue sees its grant a
-cycle after its burst is taken, and in that cycle the part of the queue just served (its data
-burst or its completion head) is passed over. The other part can be taken in that cycle. The write
-slot shows its next burst, or the next write, in the cycle after its grant, and the completion head
-shows its next step or entry a cycle later than that.
+cycle after its burst is taken, and its write slot and completion head show their next burst, step
+or entry in the cycle after the grant. In the grant cycle the completion head just served is
+passed over. The write slot also presents, from registers, the burst that it will show after the
+grant: the rest of its write, or the first burst of a write that waits in the pending register.
+That burst can be taken in the grant cycle, so a one-beat burst leaves no gap in W before the next
+burst of its queue. A write taken from ``cmd_`` in the grant cycle is shown in the cycle after.
 
 Each queue takes one command a cycle, because its ready is registered and must hold for either
 kind of command. A WRITE that arrives while the previous write is still being issued waits in a
 pending register, and the write slot takes the next WRITE in the cycle its last burst is granted.
-Copies are split into bursts at 256-byte address blocks, and a split costs no W cycle.
+Copies are split into bursts at 256-byte address blocks, and a split costs no W cycle, wherever
+``BUF_BASE`` stands in its block.
 
 Rewrites and completion entries wait in a completion queue of four entries for each slice and
 leave in command order. A rewrite is issued once every data write of its aggregate has its B response. A completion
 entry is issued once every data write of its aggregate or MSDU has its B response and, when there is
 a rewrite, once the rewrite's own B response has arrived. AXI does not order writes to different
 addresses before the first one is answered, so without that wait the completion could reach the host
-before the header it announces. Data writes never wait for rewrites or completions, so a segment's
-first beat is not delayed by its flow's flush. Each queue uses one AXI ID, so its B responses return
-in issue order. A B error stops that queue, an R error stops the fetcher, and each sets its status
-bit. A full completion ring stops that queue's completions until the host frees entries.
+before the header it announces. The writer registers each B response before its queue counts it,
+and a head that waits for that response alone is requested in the cycle it is counted. Data writes
+never wait for rewrites or completions, so a segment's first beat is not delayed by its flow's
+flush. Each queue uses one AXI ID, so its B responses return in issue order. A B error stops that
+queue, an R error stops the fetcher, and each sets its status bit. A full completion ring stops
+that queue's completions until the host frees entries.
 
 The command model fixes two further rules (*Richelieu-GRO models*, rules M7 and M8). First, a
 completion entry waits for every data write that the writer took before it, including a WRITE
@@ -652,7 +657,7 @@ AW bursts when that WRITE's last burst is granted, and no command is taken while
 the pending register, so the count covers every earlier write. The entry waits until the B
 responses reach that count. The outcome is the rule's, but the model does not check this form of
 it. Second, the writer keeps its own index of the next completion entry, which runs ahead of
-``CQ_PROD`` by the entries still waiting for their B responses (two at most). The entry is written
+``CQ_PROD`` by the entries still waiting for their B responses (three at most). The entry is written
 at that index, the ring is full when the index plus one equals ``CQ_CONS`` modulo ``CQ_SIZE``, and
 ``CQ_PROD`` advances at each entry's B response. The RTL does this as the model does. A test on
 ``CQ_PROD`` instead would let an entry overwrite one the host has not read once two entries are
@@ -680,11 +685,13 @@ such segments in a row, after which such a stream is accepted at n beats in n + 
 to a single slice are accepted at one in two cycles, because each takes a slot. A barrier stops
 the input until every queue is quiet.
 
-The ``workload`` run measures acceptance, beats accepted over cycles, in nine phases. The first
-three count from the first offer. The streams of lone frames and of PSH segments count from the last
-beat of the phase's middle MSDU, once the egress ring has filled, and the run fails when one of them
-takes more than n + 1 cycles for each n-beat MSDU. All figures are from ``make bench`` with
-``FLUSH_DEPTH`` 4.
+The ``workload`` run measures acceptance, beats accepted over cycles, in eleven phases. The
+first three count from the first offer. Once the egress ring has filled, the input of the lone and
+PSH streams runs in bursts as the ring's credit returns, so these count between the last beats of
+two MSDUs from the phase's middle on that each end a burst (a stall follows and none precedes),
+where the ring stands at the same point of its credit. The run fails when one of them takes more
+than n + 1 cycles for each n-beat MSDU. A ``BUF_BASE`` of 0xF0 into a block costs most, because every copy's first burst is
+then a single beat. All figures are from run ``workload`` of ``make bench`` with ``FLUSH_DEPTH`` 4.
 
 .. list-table::
    :header-rows: 1
@@ -698,33 +705,37 @@ takes more than n + 1 cycles for each n-beat MSDU. All figures are from ``make b
      - 100
    * - non-merging segments with PSH (4 beats each)
      - ``psh_accept_pct``
-     - 82.4, against the n in n + 1 bound of 80
+     - 82.5, against the n in n + 1 bound of 80
    * - peak window, 1,024 minimum segments over 640 flows
      - ``peak_accept_pct``
      - 95.6
    * - lone frames of one beat to slice 0
      - ``lone1_accept_pct``
-     - 24.8, against 50, missed
+     - 50.0, against 50
    * - lone frames of two beats
      - ``lone2_accept_pct``
-     - 49.9, against 66.7, missed
+     - 66.7, against 66.7
    * - lone frames of three beats
      - ``lone3_accept_pct``
-     - 75.1, against 75
+     - 75.0, against 75
    * - lone frames of four beats
      - ``lone4_accept_pct``
-     - 80.1, against 80
+     - 80.0, against 80
    * - PSH segments of eight flows (4 beats each), ``BUF_BASE`` on a 256-byte block
      - ``psh8_accept_pct``
      - 80.0, against 80
    * - the same with ``BUF_BASE`` 0xD0 into a block, each copy split into 3 and 1 beats
      - ``psh8_split_accept_pct``
      - 80.0, against 80
+   * - the same with ``BUF_BASE`` 0xF0 into a block, each copy split into 1 and 3 beats
+     - ``psh8_last_beat_accept_pct``
+     - 80.0, against 80
+   * - lone frames of four beats with ``BUF_BASE`` 0xF0 into a block
+     - ``lone4_last_beat_accept_pct``
+     - 80.0, against 80
 
-Lone frames of one and two beats miss the rule. Their commands are taken as they come, but the
-slice starts their lookups only every fourth cycle, so they are accepted at one MSDU in four
-cycles. A queue also issues at most one completion every third cycle, which would hold one-beat
-frames to one in three cycles.
+W is busy in every cycle of the lone and PSH windows, so their figures stand at the bound with no
+margin.
 
 Latency
 -------

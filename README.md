@@ -96,15 +96,15 @@ views are typical only, so every path through an SRAM is an estimate.
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| lone MSDUs of n beats to one slice | n in n + 1 | 24.8%, 49.9%, 75.1% and 80.1% for one to four beats, **missed** for one and two; PSH copies split at a 256-byte block 80.0% | bench run `workload` (the misses fail run `workload,strict`) |
+| lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, and lone four-beat MSDUs 80.0% at 0xF0 | bench run `workload` |
 | SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.2% placed, 6.4% at global route | slice global route 3, top placement 18, top global route 12 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 2 (`routing`), `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 33.8 mW over the workload's peak window, against its 0.5% share (pass); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice power 1; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off 2 (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 46,182 logic cells synthesized, **over** | synthesis of commit 3995675 (`scripts/cell_mix.py`) |
-| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20; every survivor answered in runs/mutant_survivors.rst | `signoff run --only mutants` on the bench of commit f260556 |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 49,900 logic cells synthesized, **over** | synthesis of commit 42e68af (`scripts/cell_mix.py`) |
+| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 14 of 20 on commit 0b048ad, with survivors 18, 91, 96, 103 and 109 not yet answered | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commit 0b048ad |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 4, on slice layout 2 with the present RTL and bench (`runs/signoff.csv`), and slice sign-off 5 on the rebuilt layout |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
@@ -154,19 +154,30 @@ stops the input after the MSDU in progress) in the parser; ac999d3 (an APB acces
 core in reset waits up to four `pclk` cycles for it before its error, so that the first access
 after `rst_n` completes); and 64c504f (the writer's queue takes a command every cycle and the next
 write on the last burst's grant, for the rate of lone MSDUs and of copies split at a 256-byte
-block). The top's logic is 46,182 cells after them (synthesis of commit 3995675). No layout of
-either level has been built from them.
+block). The top's logic is 46,182 cells after them (synthesis of commit 3995675). Commit 42e68af
+answers the workload run's rate checks: a completion that waits for one last B response is
+requested in the cycle that response is counted, and each write slot presents, from registers,
+the burst it shows after a grant, which the issue stage takes in the grant cycle. The top's logic
+is 49,900 cells after it, against 48,278 on commit 7a1fb7d (both from the synthesis step of
+`make place-top`). Timed by OpenSTA on that netlist at SS with ideal clocks and no wires, its
+paths from `data_grant` arrive at 448.9 ps
+against 486.0 ps before, and the worst path into `aws_offset` now starts at the B error register
+(475.9 ps, against 481.9 ps from a queue's `tag_valid` before). No layout of either level has
+been built from them.
 
 ## Open items
 
-- Back-to-back lone MSDUs of one and two beats to one slice are accepted at 24.8% and 49.9%,
-  against the specification's 50% and 66.7%. The workload run reports them as MISS lines and
-  `make bench`'s run `test=workload,strict` fails on them, so that sign-off's twelve runs can pass
-  while the miss stands. The slice starts a lookup for such MSDUs only every fourth cycle, and the
-  writer's queue issues at most one completion every third cycle.
 - The RTL changes since slice layout 2 (the buffer-id return path, the parser, the APB slave and
-  the writer's queue) have no layout yet. The slice and the top must be laid out and signed off
-  again.
+  the writer's queues and issue stage) have no layout yet. The slice and the top must be laid out
+  and signed off again.
+- The writer's B error register (`b_error_q`) now gates the early completion request of all four
+  queues and starts the worst synthesized path into `aws_offset`. A copy beside each queue can be
+  made if the layout finds the net long. The lone and PSH streams of run `workload` stand exactly at
+  n in n + 1 with W busy in every cycle, so any cycle lost there fails the run.
+- Top mutants 18, 91, 96, 103 and 109 of the sign-off run on commit 0b048ad survive (register
+  block test read data, a slice register request, two egress write-buffer terms and the fetcher's
+  beat end). The control share is 14 of 20, at the bar of 70%. None lies in the writer's queue or
+  issue stage, and none has a record in runs/mutant_survivors.rst yet.
 - The top's clock tree. The tree builder balanced the clock gates' branches and the free register
   tree apart, and the registers spread over 286 ps at SS (tree 18), which the hold repair answered
   with 7,499 buffers on the setup paths. `flow/lib/clock_balance.tcl` now brings every register
