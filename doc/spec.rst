@@ -288,12 +288,13 @@ AGE_TICK cycles, and the stamp is set when the aggregate opens and is not renewe
 
 The decision waits while the command queue has fewer than three free entries (two for a bypass
 segment, which writes only its WRITE and ALONE) or, for a segment that opens an aggregate or is
-delivered alone, while the buffer-id FIFO is empty. The segments behind it hold their stages. The sweeper keeps running during the wait, and a sweeper flush needs one free
-queue entry. A flush that the sweeper writes during the wait goes ahead of the waiting segment, and
-a waiting segment whose own aggregate was flushed is decided as a miss. Segments that arrive
-during a wait collect in the header FIFO and in the beat buffer ahead of ``out_``. ``in_ready`` and
-``hdr_ready`` fall when either has room for fewer than 16 more beats or descriptors beyond those
-in flight, which covers the round trip to ``s_axis``.
+delivered alone, while the buffer-id FIFO is empty. The segments behind it hold their stages. The
+sweeper keeps running during the wait, and a sweeper flush needs one free queue entry. A flush that
+the sweeper writes during the wait goes ahead of the waiting segment, and a waiting segment whose
+own aggregate was flushed is decided as a miss. Segments that arrive during a wait collect in the
+header FIFO and in the beat buffer ahead of ``out_``. ``in_ready`` and ``hdr_ready`` fall when
+either has room for fewer than 16 more beats or descriptors beyond those in flight, which covers the
+round trip to ``s_axis``.
 
 Rules of the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -564,11 +565,11 @@ Command queue
 
 Each slice sends one ordered stream of commands to the writer on ``cmd_``, driven from the head
 register of a queue of ``FLUSH_DEPTH`` entries (parameter, legal 4 to 16). Because the decision
-waits for as many free entries as it can write, every legal depth is safe. ``rtl/gro_slice.sv``
-sets it to 4, the legal depth nearest the planned 22,000 slice cells. The run record *Slice synthesis and the flush
-depth* gives 42,745 cells at depth 4, 43,452 at 8 and 46,574 at 16, so no depth comes near the
-plan. Both ends number the ``out_`` beats modulo 256
-from reset, and that number is the beat's ring index.
+waits for as many free entries as it can write, every legal depth is safe. ``rtl/gro_slice.sv`` sets
+it to 4, the legal depth nearest the planned 22,000 slice cells. The run record *Slice synthesis and
+the flush depth* gives 42,745 cells at depth 4, 43,452 at 8 and 46,574 at 16, so no depth comes near
+the plan. Both ends number the ``out_`` beats modulo 256 from reset, and that number is the beat's
+ring index.
 
 The fields of a command (``gro_cmd_t``) are given in *Richelieu-GRO interface*, section Slice
 ports.
@@ -685,13 +686,14 @@ such segments in a row, after which such a stream is accepted at n beats in n + 
 to a single slice are accepted at one in two cycles, because each takes a slot. A barrier stops
 the input until every queue is quiet.
 
-The ``workload`` run measures acceptance, beats accepted over cycles, in eleven phases. The
-first three count from the first offer. Once the egress ring has filled, the input of the lone and
-PSH streams runs in bursts as the ring's credit returns, so these count between the last beats of
-two MSDUs from the phase's middle on that each end a burst (a stall follows and none precedes),
-where the ring stands at the same point of its credit. The run fails when one of them takes more
-than n + 1 cycles for each n-beat MSDU. A ``BUF_BASE`` of 0xF0 into a block costs most, because every copy's first burst is
-then a single beat. All figures are from run ``workload`` of ``make bench`` with ``FLUSH_DEPTH`` 4.
+The ``workload`` run measures acceptance, beats accepted over cycles, in eleven phases. The first
+three count from the first offer. Once the egress ring has filled, the input of the lone and PSH
+streams runs in bursts as the ring's credit returns, so these count between the last beats of two
+MSDUs from the phase's middle on that each end a burst (a stall follows and none precedes), where
+the ring stands at the same point of its credit. The run fails when one of them takes more than
+n + 1 cycles for each n-beat MSDU. A ``BUF_BASE`` of 0xF0 into a block costs most, because every
+copy's first burst is then a single beat. All figures are from run ``workload`` of ``make bench`` with
+``FLUSH_DEPTH`` 4.
 
 .. list-table::
    :header-rows: 1
