@@ -1133,6 +1133,42 @@ without macros, fill or taps.
      - n/a
      - n/a
      - n/a
+   * - slice layout 3
+     - gro_slice
+     - the committed flow on the RTL of commit 612b44d (bypass decisions with two free queue entries, header-order FIFO of 22, and the buffer-id return path), eight threads, synthesis to stream; tree +0.9 ps, global route -7.0 ps (hold +7.4 ps at FF), extracted route -17.5 ps, 34 SLVT swaps; 42,425 cells synthesized
+     - +0.2
+     - 0
+     - +1.1 (FF)
+     - 0
+     - 0 (router)
+     - 8,056
+   * - slice sign-off 6
+     - gro_slice
+     - full ``signoff run --record`` on slice layout 3 with the RTL and bench of commit 6393ff4: 27 checks pass and electrical fails (37 pins over the slew limit at SS on one net, worst 345.2 ps); power 34.0 mW over the peak window (3,806 ns), drop 0.379% VDD and 0.373% VSS (0.474% at 1.25 times)
+     - +3.0
+     - n/a
+     - +1.1 (FF)
+     - 0
+     - pass (sign-off)
+     - 8,056
+   * - top placement 33
+     - gro_top
+     - the committed flow on the RTL of commit 5b5ecc3 (the writer's early completion request and next-burst registers, port readies and valids without the internal core reset), slice views from slice layout 3's final database, eight threads; 49,861 logic cells synthesized, utilization 51.6%
+     - +8.8 / -21.2
+     - 0 / -56
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,886
+   * - top tree 33
+     - gro_top
+     - the tree stage on placement 33; led by queue 0's tag_valid into the issue stage's aws_len (-71.2 ps), the egress banks' picks into their macros (-69.1 ps) and the register bank's address into its read data (-68.8 ps); rst_n to the port gates +56.2 ps at worst
+     - -71.2
+     - -8,101
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 11,207
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -1181,6 +1217,7 @@ The deciding runs have their own records:
 - the slice rebuilt (slice sign-off 5), the channel inverters, top placements 26 to 29, top trees
   24 to 27 and global route probes 16 to 21: *Channel inverters between the columns: top
   placements 26 to 29, trees 24 to 27*; top placement 30, tree 28 and global route probes 22 and 23 there too
+- slice layout 3 and sign-off 6, top placement 33 and tree 33: *Slice layout 3 and top placement 33*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 30, ``gro_slice.route.png`` from the

@@ -83,30 +83,31 @@ Other targets:
 ## Targets and results
 
 Figures name the run that gave them; runs are listed in [runs/runs.rst](runs/runs.rst). "Slice
-sign-off 2" is the full `signoff run` on the final database of slice layout 2, whose figures
+sign-off 6" is the full `signoff run` on the final database of slice layout 3, whose figures
 stand in `runs/signoff.csv`. Top figures come from placement and the tree, on estimated
 parasitics, and from the global route stage, on the router's parasitics unless marked. The SRAM
 views are typical only, so every path through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 888 ps, WNS >= 0 | +1.5 ps WNS | slice sign-off 2 |
-| hold at FF, slice | >= 0 | +2.5 ps | slice sign-off 2 |
-| core clock at SS, top | 888 ps, WNS >= 0 | -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21 |
+| core clock at SS, slice | 888 ps, WNS >= 0 | +3.0 ps WNS | slice sign-off 6 (slice layout 3) |
+| hold at FF, slice | >= 0 | +1.1 ps | slice sign-off 6 |
+| core clock at SS, top | 888 ps, WNS >= 0 | on the present RTL -71.2 ps after the tree (top tree 33); earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
+| `rst_n` to the gated readies and valids | 888 ps with their output budget | +56.2 ps at worst (`m_axi_arvalid`), estimated parasitics | top tree 33 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, and lone four-beat MSDUs 80.0% at 0xF0 | bench run `workload` |
-| SLVT share of cells | <= 28% | slice 3.4% after global route, top 3.2% placed, 6.4% at global route | slice global route 3, top placement 18, top global route 12 |
+| SLVT share of cells | <= 28% | slice 3.1% after global route, top 4.2% after the tree | slice layout 3, top tree 33 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
-| signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 2 (`routing`), `flow/*/setup.tcl` |
-| static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 33.8 mW over the workload's peak window, against its 0.5% share (pass); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice power 1; `make slice-ir` on slice tree 2 and top placement 5 |
-| slice cells | <= 66,000 (1.5 x 44,000) | 42,675 synthesized | slice sign-off 2 (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 49,900 logic cells synthesized, **over** | synthesis of commit 42e68af (`scripts/cell_mix.py`) |
+| signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 6 (`routing`), `flow/*/setup.tcl` |
+| static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 34.0 mW over the workload's peak window, against its 0.5% share (pass, slice layout 3); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice sign-off 6; `make slice-ir` on slice tree 2 and top placement 5 |
+| slice cells | <= 66,000 (1.5 x 44,000) | 42,425 synthesized | slice sign-off 6 (`size`) |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 49,861 logic cells synthesized, **over** | top placement 33, commit 5b5ecc3 (`scripts/cell_mix.py`) |
 | mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 14 of 20 on commit 0b048ad, with survivors 18, 91, 96, 103 and 109 not yet answered | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commit 0b048ad |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass | slice sign-off 4, on slice layout 2 with the present RTL and bench (`runs/signoff.csv`), and slice sign-off 5 on the rebuilt layout |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (37 pins over the slew limit at SS on one net, listed in `signoff/pending`), **missed** | slice sign-off 6, on slice layout 3 with the RTL and bench of commit 6393ff4 (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
 
 ## RTL freeze
@@ -162,14 +163,26 @@ is 49,900 cells after it, against 48,278 on commit 7a1fb7d (both from the synthe
 `make place-top`). Timed by OpenSTA on that netlist at SS with ideal clocks and no wires, its
 paths from `data_grant` arrive at 448.9 ps
 against 486.0 ps before, and the worst path into `aws_offset` now starts at the B error register
-(475.9 ps, against 481.9 ps from a queue's `tag_valid` before). No layout of either level has
-been built from them.
+(475.9 ps, against 481.9 ps from a queue's `tag_valid` before). Commit 612b44d lets a bypass
+segment's decision go ahead with two free command-queue entries, its WRITE and ALONE, and makes the
+slice's header-order FIFO 22 deep, so that one-beat lone MSDUs reach one in two cycles. Commit
+05a2a71 takes the core reset out of the parser's and the writer's port readies and valids, which
+the top's port gates already take, for the reset budget of `rst_n` to those ports (tree 33: +56.2 ps
+at worst, against -58.8 ps on tree 32). The slice is laid out on this RTL (slice layout 3), the top
+only to its tree (runs/layout3.rst).
 
 ## Open items
 
-- The RTL changes since slice layout 2 (the buffer-id return path, the parser, the APB slave and
-  the writer's queues and issue stage) have no layout yet. The slice and the top must be laid out
-  and signed off again.
+- Slice layout 3 misses the slew limit on one net of 117 loads (37 pins at SS, up to 345.2 ps
+  against 320 ps), which its global route stage held within the limit on the router's estimate.
+  A slew repair on the routed database (a mode of the route ECO) was tried three times and each
+  try stopped in the detailed route on two scan flops' SE pins without an access point
+  (DRT-1231), so the flow keeps the layout without it and `gro_slice:electrical` is listed in
+  `signoff/pending` (runs/layout3.rst).
+- The top has no layout on the present RTL beyond its tree (tree 33, -71.2 ps at SS); its global
+  route stage had not ended when this record was written. The top's power and IR drop over the
+  workload's peak window, its sign-off and `make handoff` therefore have not run on it, and the
+  top grid figures in the IR row are still those at the placed power.
 - The writer's B error register (`b_error_q`) now gates the early completion request of all four
   queues and starts the worst synthesized path into `aws_offset`. A copy beside each queue can be
   made if the layout finds the net long. The lone and PSH streams of run `workload` stand exactly at
@@ -271,7 +284,8 @@ been built from them.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
-- The top's own logic is 44,884 cells against 42,000 (top placement 21; listed in `signoff/pending`).
+- The top's own logic is 49,861 cells against 42,000 (synthesis of commit 5b5ecc3, top placement 33;
+  listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
   prerequisites of the slice's databases, so a change to it alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
@@ -285,9 +299,10 @@ been built from them.
   twins. The route ECO has run on a copy of the slice's routed database, with a tighter port
   tolerance than the slice needs (runs/top_port_clock.rst), and on the first part of top route 6,
   whose result was not routed (runs/top_route6.rst).
-- The reset gate of the AXI valids stays on the long path from the core reset synchronizer,
-  since the writer gates its valids by the core reset too; a registered gate would move the
-  release edge that the interface specification gives.
+- The port gates of `s_axis_tready` and the AXI valids and readies take the core reset
+  synchronizer's output straight, and nothing inside the parser or the writer gates them again
+  (commit 05a2a71). The reset budget of `rst_n` to them is met on tree 33 (+56.2 ps at
+  `m_axi_arvalid`) on estimated parasitics; no routed top has measured it.
 - The register block registers each slice's `reg_ack` and `reg_rdata` with no gate in front of
   those flops, which adds a `clk` cycle to every slice operation. It issues the 20 slice operations
   of a window command with both bits set on a slice macro one every second `clk` cycle and retires
