@@ -677,6 +677,8 @@ rules.
      - ``FREE_BASE + 16 * k``, whole beats inside the ring
      -
 
+Once ``m_axi_rready`` is high during a free-ring read, it stays high until an R beat is taken.
+
 A response with ``bresp[1]`` or ``rresp[1]`` set (SLVERR, DECERR) is an error. EXOKAY is taken as
 OKAY. A B error stops queue q after its outstanding writes and sets ``STATUS.b_err[q]``. The queue
 requests no burst from the cycle after the error response, and only the bursts that the writer took

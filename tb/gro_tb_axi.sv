@@ -129,6 +129,7 @@ module gro_tb_axi (
   bit ar_wait = 0;
   logic [56:0] ar_seen;
   int r_beat = 0;
+  bit r_offered = 0;
 
   localparam int REGION_NONE = -1;
   localparam int REGION_BUFFER = 4;
@@ -434,6 +435,7 @@ module gro_tb_axi (
       w_wait = 0;
       ar_wait = 0;
       r_beat = 0;
+      r_offered = 0;
       b_shown = 0;
       r_shown = 0;
       awready = 1'b0;
@@ -506,6 +508,12 @@ module gro_tb_axi (
       w_seen = {wdata, wstrb, wlast};
       ar_wait = arvalid && !arready;
       ar_seen = {arid, araddr, arlen, arsize, arburst};
+
+      // rready, once high in a read burst, stays high until a beat is taken
+      if (r_offered && !rready)
+        gro_tb.fail($sformatf("rready fell at beat %0d of the read at 0x%010x with no R beat taken", r_beat,
+                              ars[0].addr));
+      r_offered = rready && !rvalid && ars.size() != 0;
 
       // a response once shown stays until taken
       if (bvalid && bready) begin
