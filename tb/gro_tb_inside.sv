@@ -236,9 +236,10 @@ bind gro_regs_bank gro_tb_window_select u_tb_window (
 // beside dut, takes beats from up to four slices at once. The driver keeps its own copy of the pick
 // rule only to hold back a beat that would overflow a full skid buffer, which the design's credit
 // does not guard against; every other beat goes as soon as its slice wants to send. The monitor
-// above is bound to this instance too and checks every pick. Every bank write is also checked
-// against the ring layout: beat n of slice q in bank n mod 4 at row 64q + (n mod 256) / 4, each
-// slice's beats in order.
+// above is bound to this instance too and checks every pick. Reads at random take the banks, so the
+// write buffers fill and drain in every order. Every bank write is also checked against the ring
+// layout: beat n of slice q in bank n mod 4 at row 64q + (n mod 256) / 4, each bank taking a
+// slice's beats in order and each beat once.
 module gro_tb_egress_unit (
   input logic clk
 );
@@ -253,6 +254,10 @@ module gro_tb_egress_unit (
   logic [3:0][7:0]   free_beats = '0;
   logic [3:0][8:0]   commit_count;
   logic [3:0][8:0]   free_count;
+  logic              rd_a_valid = 1'b0;
+  logic [9:0]        rd_a_beat = '0;
+  logic              rd_b_valid = 1'b0;
+  logic [9:0]        rd_b_beat = '0;
   logic [3:0]        read_free;
   logic [127:0]      rd_a_data;
   logic [127:0]      rd_b_data;
@@ -273,10 +278,10 @@ module gro_tb_egress_unit (
     .free_beats   (free_beats),
     .commit_count (commit_count),
     .free_count   (free_count),
-    .rd_a_valid   (1'b0),
-    .rd_a_beat    (10'd0),
-    .rd_b_valid   (1'b0),
-    .rd_b_beat    (10'd0),
+    .rd_a_valid   (rd_a_valid),
+    .rd_a_beat    (rd_a_beat),
+    .rd_b_valid   (rd_b_valid),
+    .rd_b_beat    (rd_b_beat),
     .read_free    (read_free),
     .rd_a_data    (rd_a_data),
     .rd_b_data    (rd_b_data),
@@ -326,6 +331,8 @@ module gro_tb_egress_unit (
 
   int  sent [4];
   int  written [4];
+  int  bank_next [4][4];
+  longint slot1_alone = 0;
   int  freed [4];
   int  held [4];
   int  count [4];
@@ -355,6 +362,8 @@ module gro_tb_egress_unit (
       last[q] = 3;
       count_was[q] = '0;
       want_pct[q] = 0;
+      for (int b = 0; b < 4; b++)
+        bank_next[q][b] = b;
     end
     fresh = '0;
     repeat (8)
@@ -410,6 +419,10 @@ module gro_tb_egress_unit (
         free_beats[q] = 8'(commit_count[q] - 9'(freed[q]));
         freed[q] += int'(free_beats[q]);
       end
+      rd_a_valid = sending && random_next() % 100 < 40;
+      rd_a_beat = 10'(random_next());
+      rd_b_valid = sending && random_next() % 100 < 40;
+      rd_b_beat = 10'(random_next());
       @(posedge clk);
     end
     out_valid = '0;
@@ -417,6 +430,9 @@ module gro_tb_egress_unit (
     for (int q = 0; q < 4; q++)
       if (written[q] != sent[q])
         gro_tb.fail($sformatf("egress unit: slice %0d sent %0d beats, %0d written", q, sent[q], written[q]));
+    $display("egress: unit write buffers held slot 1 alone in %0d bank cycles", slot1_alone);
+    if (slot1_alone == 0)
+      gro_tb.fail("egress unit: no write buffer held slot 1 alone");
     gro_tb.egress_unit_beats = sent[0] + sent[1] + sent[2] + sent[3];
     gro_tb.egress_unit_done = 1;
   endtask
@@ -429,12 +445,19 @@ module gro_tb_egress_unit (
           int n;
           q = int'(bank_wdata[b][127:32]);
           n = int'(bank_wdata[b][31:0]);
-          if (q > 3 || n != written[q] || n % 4 != b || bank_addr[b] != 8'(64 * q + (n % 256) / 4))
-            gro_tb.fail($sformatf("egress unit: bank %0d row %0d takes beat %0d of slice %0d, expected beat %0d of that slice in bank %0d row %0d",
-                                  b, bank_addr[b], n, q, q > 3 ? 0 : written[q], n % 4, 64 * (q % 4) + (n % 256) / 4));
-          else
+          if (q > 3 || n != bank_next[q][b] || bank_addr[b] != 8'(64 * q + (n % 256) / 4))
+            gro_tb.fail($sformatf("egress unit: bank %0d row %0d takes beat %0d of slice %0d, expected beat %0d of that slice in row %0d",
+                                  b, bank_addr[b], n, q, q > 3 ? 0 : bank_next[q][b], 64 * (q % 4) + (n % 256) / 4));
+          else begin
+            bank_next[q][b] += 4;
             written[q]++;
+          end
         end
+
+  always @(posedge clk)
+    if (active && rst_n)
+      slot1_alone += (u_unit.g_bank[0].valid == 2'b10) + (u_unit.g_bank[1].valid == 2'b10)
+                   + (u_unit.g_bank[2].valid == 2'b10) + (u_unit.g_bank[3].valid == 2'b10);
 
 endmodule
 
