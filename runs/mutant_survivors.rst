@@ -6,7 +6,9 @@ and runs the twelve runs of the bench (designs/gro_slice.json, designs/gro_top.j
 bench is the top's testbench at both levels, so a slice mutant sits in all four slices and can be
 seen only at the top's ports. Both levels passed the check with survivors: seven at the slice
 (sign-off's mutant folder from ``make test``) and eight at the top (its folder from a top
-sign-off run). This record gives each survivor its answer.
+sign-off run), both on commit f260556. The top's check on commit 6393ff4 drew again and left
+eight survivors, six of them changes already listed under other numbers. This record gives each
+survivor its answer, and the table names the commit whose run drew it.
 
 Method
 ------
@@ -25,6 +27,14 @@ analysis alone; the committed bench does not contain it.
 All fifteen survivors passed every run of the bench as it stood, which confirms sign-off's
 verdicts.
 
+The survivors of commit 6393ff4 other than 10 and 94 were applied in the same way to a second
+scratch copy (``u_slice2.u_pipe``, ``u_slice3.u_regs``, bank 2 or 3 of ``u_writer.u_buffer``,
+and the modules of mutants 18 and 109), with Verilator 5.046 and four build threads, and its
+monitor counted the conditions listed below. That build already held the ``rready`` check of run
+``axi``, so its figures for mutant 109 are with the check. Sign-off's own run shows that all eight
+survived the bench without it. Mutants 10 and 94 are the changes of top mutants 10 and 94 of
+f260556 and were not measured again.
+
 Answers
 -------
 
@@ -32,69 +42,125 @@ Answers
    :header-rows: 1
 
    * - level
+     - draw
      - mutant
      - change
      - answer
    * - slice
+     - f260556
      - 0
      - ``w_alone`` cleared instead of held when the write-back register loads nothing
      - equivalent at the top's ports (below)
    * - slice
+     - f260556
      - 3
      - high half of flush counter 1 (PSH) never clocked
      - long counter, stays
    * - slice
+     - f260556
      - 6
      - bit 6 of the IP sum forced to 1 in the end-around-carry adder of ``u_flush_new``
      - equivalent, proved (below)
    * - slice
+     - f260556
      - 7
      - ``out_last`` cleared instead of held between beats
      - equivalent at the top's ports, since ``gro_writer`` leaves ``out_last`` unread
    * - slice
+     - f260556
      - 102
      - high half of flush counter 4 (CHANGE) adds 0 instead of 1
      - long counter, stays
    * - slice
+     - f260556
      - 106
      - ``same_flow_q`` taken for a sweep in p2 instead of a segment
      - timing alone, stays
    * - slice
+     - f260556
      - 107
      - ``drained`` ignores a descriptor waiting at the head of the order queue
      - one cycle late, below every filter, stays
    * - top
+     - f260556
      - 8
      - bit 6 of the row held in slot 1 of bank 1's egress write buffer inverted
      - **caught** by run ``test=axi`` (below)
    * - top
+     - f260556
      - 10
      - clock of the clock gate of row 1 of slice 0's verdict FIFO inverted
      - state not reached, stays
    * - top
+     - f260556
      - 14
      - one bit of bank 2's pick among full skid buffers inverted
      - state not reached, stays
    * - top
+     - f260556
      - 90
      - slice 3 takes a request held high as a new access in every cycle
      - equivalent under the register block's request pulses
    * - top
+     - f260556
      - 94
      - slice 1 labels the state word at l3 with the wrong way
      - timing alone, stays
    * - top
+     - f260556
      - 95
      - bank 3's write buffer pushes while the test port owns the banks
      - equivalent under the idle rule for test access
    * - top
+     - f260556
      - 101
      - bank 2 pops slot 0 when slot 1 alone is full
-     - reached, not visible at the ports, stays
+     - as top mutant 103 of 6393ff4
    * - top
+     - f260556
      - 107
      - the fetcher's ``rready`` drops for a cycle after a free-ring beat runs out
+     - as top mutant 109 of 6393ff4
+   * - top
+     - 6393ff4
+     - 10
+     - the change of top mutant 10 of f260556
+     - that answer stands, not measured again
+   * - top
+     - 6393ff4
+     - 18
+     - bit 104 of the free-buffer cache's read word, a constant 0, inverted in the test port's read select
+     - equivalent (below)
+   * - top
+     - 6393ff4
+     - 90
+     - slice 2 gives a spare id back while a segment waits at p2
      - timing alone, stays
+   * - top
+     - 6393ff4
+     - 91
+     - the change of top mutant 90 of f260556
+     - equivalent under the register block's request pulses (below)
+   * - top
+     - 6393ff4
+     - 94
+     - the change of top mutant 94 of f260556
+     - that answer stands, not measured again
+   * - top
+     - 6393ff4
+     - 96
+     - the change of top mutant 95 of f260556
+     - equivalent under the idle rule for test access (below)
+   * - top
+     - 6393ff4
+     - 103
+     - the change of top mutant 101 of f260556
+     - **caught** by run ``test=egress`` of ``make bench``, which sign-off's bench leaves out (below)
+   * - top
+     - 6393ff4
+     - 109
+     - the change of top mutant 107 of f260556
+     - **caught** by run ``test=axi`` (below)
 
 Caught
 ------
@@ -116,6 +182,49 @@ and the shifted read pattern parks two beats in bank 1's slot 1. With the mutant
 Without it every run passes. The kill rests on the run's exact timing, so a change to the writer,
 the fetcher or the run's backpressure can move the beats out of that slot again. A setting of 30%
 from the start of the run (before the ``CTRL`` write) leaves slot 1 of bank 1 unused.
+
+Top mutant 109 (107 of f260556) drops ``m_axi_rready`` for one cycle when the fetcher has
+unpacked the last id of a free-ring beat in a cycle without a new R beat. The fetcher's
+``beat_valid`` register does not take ``beat_valid_next``, so no id is lost or repeated, and only
+the ready changes. On the RTL, ``rready`` never falls during a read before an R beat is taken.
+It is high in a cycle either because the beat register is empty, and then it stays empty without
+a beat, or because the beat's last id is due, and that append goes ahead of a hand-out read and
+empties the register. The AXI model now fails a read whose ``rready`` falls that way, and the
+*Richelieu-GRO interface specification*, section AXI master, states the rule. Every run passes on
+the RTL. With the mutant, run ``axi`` fails 13 times, first with:
+
+.. code-block:: text
+
+   [2419.900 ns, cycle 2725] ERROR axi: rready fell at beat 12 of the read at 0x0040000000 with
+   no R beat taken
+
+The other runs pass with the mutant. In them ``beat_valid_next`` differs in 15 to 2,058 cycles
+per run, but the monitor did not count the cycles in which the ready differs as well, so why they
+do not break the rule was not measured. Run ``axi`` accepts R at 30% for most of its traffic,
+and the random runs at 80%.
+
+Top mutant 103 (101 of f260556) writes slot 0's stale word back to its own row in every cycle
+that bank 2's write buffer holds slot 1 alone, and keeps slot 1 until the next write to the bank.
+The forwarding path serves every read of slot 1's row from the buffer, so at the top's ports only
+a read through the test window before bank 2's next write can show it. The state is reached but
+never lasts to the end of traffic: bank 2 held slot 1 alone in runs ``bist`` (1 cycle),
+``buffers`` (29) and ``random`` seed 1 (3), with the mutant for 44, 105 and 12 cycles, and it was
+empty at the read-back of run ``bist`` in both cases. Run ``egress`` of ``make bench`` now reads
+the banks of its own egress unit at random (40% on each read port), so the write buffers fill
+and hold slot 1 alone (3,807 bank cycles in the run, and the run fails if there are none). It
+checks that each bank takes each slice's beats in order and each beat once, which a direct write
+ahead of a buffered one in another bank no longer breaks. The mutant, applied to bank 2 of
+``gro_writer_egress``, fails at once:
+
+.. code-block:: text
+
+   [23.088 ns, cycle 26] ERROR egress: egress unit: bank 2 row 2 takes beat 10 of slice 0,
+   expected beat 14 of that slice in row 2
+
+Sign-off's bench leaves run ``egress`` out because it reaches inside the design, so sign-off
+still counts this mutant as a survivor. A kill in the twelve runs needs traffic that ends with
+two slices writing bank 2 in consecutive cycles, the first against a read of that bank, followed
+by the window read-back. No case of ``tests/cases`` ends that way.
 
 Equivalent
 ----------
@@ -167,17 +276,30 @@ Slice mutant 7 changes ``out_last`` only while ``out_valid`` is low, and ``gro_w
 ``out_last`` into its unused signal. Neither mutant can change an output of ``gro_top``, and the
 slice's bench may not look at the slice's own ports.
 
-Top mutant 90 differs only when ``reg_req`` of slice 3 is high in two consecutive cycles.
+Top mutant 18 inverts bit 104 of the free-buffer cache's entry in ``tst_rdata``, whose upper 64
+bits are tied to 0 because that macro is 64 bits wide. The change reaches ``selected`` only while
+``read_macro`` is 4. BIST compares ``selected`` under the data mask of the memory it checks, and
+it checks memory m one cycle after reading it, the cycle in which ``read_macro`` holds m, so bit
+104 is masked whenever the change is present. The window takes ``access_rdata`` only in the
+capture cycle, where ``read_macro`` equals ``access_macro`` (the select is held by the register
+bank, which takes no new register access until the window access is done), and a select of 4
+sets the upper half of ``access_rdata`` to 0. In run ``bist``, the only run that reads the cache
+through the test port, ``read_macro`` was 4 in 7,138 cycles, with no window capture and no BIST
+check from another macro in any of them. This is shown from the RTL and measured, not proved.
+
+Top mutant 90 (91 of 6393ff4) differs only when ``reg_req`` of slice 3 is high in two consecutive cycles.
 ``gro_regs_slices`` registers one request pulse per ``op_issue``, and ``op_issue`` is never high
 in two consecutive cycles, because a streamed window operation waits at least one cycle (``gap``), the
 ``ISSUE`` state lasts one cycle and goes to ``WAIT``, and ``WAIT`` issues again only on
 ``op_done``, which follows its issue by the slice's registered acknowledge. The monitor saw no request held into a second
-cycle at any slice in the twelve runs. This is shown from the RTL and measured, not proved.
+cycle at any slice in the twelve runs, on f260556 and again on 6393ff4 (15 to 348 requests per
+slice and run). This is shown from the RTL and measured, not proved.
 
-Top mutant 95 pushes into bank 3's write buffer only when a skid buffer offers a beat while
+Top mutant 95 (96 of 6393ff4) pushes into bank 3's write buffer only when a skid buffer offers a beat while
 ``tst_en`` is high. The register block gives the test port to BIST or the window only while
 ``STATUS.idle`` holds and refuses ``CTRL.run`` while a test is active, so no slice has a beat
-for the writer then. The monitor saw no candidate beat while ``tst_en`` was high in any bank.
+for the writer then. The monitor saw no candidate beat while ``tst_en`` was high in any bank,
+also on 6393ff4, where ``tst_en`` was high in 34,087 cycles of run ``bist`` and in no other run.
 Shown from the RTL and measured, not proved.
 
 Not reached at the ports
@@ -194,13 +316,6 @@ that bank. No skid buffer reached two beats for bank 2 in any run, which agrees 
 on the egress bank picker: the top never gave the picker a tie, and here not even a full skid
 buffer. Run ``egress`` of ``make bench``, which drives the egress block alone, reaches these
 states, but sign-off's bench leaves it out.
-
-Top mutant 101 is reached: bank 2's write buffer held slot 1 alone twice in runs ``apb_reset``
-and ``axi``. The mutant then writes slot 0's stale word to the row it already holds, and the beat
-in slot 1 waits for the next write to the bank, while the forwarding path serves every read of
-its row from the buffer. Only a read through the test window before bank 2's next write would
-show the missing beat, and no run ends its traffic in that state (run ``bist`` reads the rings
-back through the window, but its write buffers never held slot 1 alone in bank 2).
 
 Slice mutant 107 lets ``drained`` stay high for one cycle when a descriptor reaches an idle
 pipeline, which takes it at the next even cycle. It differed from the design in 1 to 24 cycles
@@ -223,12 +338,14 @@ slice 0, and the isolated probes and short streams of run ``latency`` meet no re
 two flows of one set alternating at line rate into one slice (for 94, slice 1), which no case in
 ``tests/cases`` contains, and a throughput check on it.
 
-Top mutant 107 drops ``m_axi_rready`` for one cycle after the fetcher has unpacked a free-ring
-beat before the next one arrived. The fetcher's ``beat_valid`` register does not take
-``beat_valid_next``, so no id is lost or repeated. With R accepted at 10% in every run such gaps
-occurred 20 to 221 times per run and every run passed. AXI allows ``rready`` low in any cycle and
-the interface specification sets no bound on the fetcher's acceptance, so the bench has no rule
-that the extra cycle breaks.
+Top mutant 90 of 6393ff4 lets slice 2 give a spare id back while a segment waits at p2, which the
+*Richelieu-GRO specification*, section Buffer ids, does not allow. D reads the head in the next
+even cycle, so that segment takes the next id or waits for one, and no id is used twice. The
+state is reached only in run ``buffers``, whose pool runs low: 558 odd cycles in slice 2 in which
+the design held a spare back for a segment at p2. With the mutant the run passes, and phase 6
+takes 16,234 cycles against 16,152, with 1,821 completions against 1,833 and 168 merged MSDUs
+against 157, which invariant scoring allows. The bench bounds no phase of the low pool by
+cycles, and the spare channel is inside the top, so the run has no rule that the change breaks.
 
 Long counters
 -------------
@@ -266,6 +383,29 @@ At the slice, sign-off's own prover decided mutant 6 as equivalent in this run (
 undecided before) and replaced it, together with mutant 31. At the top, mutant 8 was caught by run
 ``axi``, and top mutant 100, which only run ``axi`` had caught before, is still caught there.
 
+At the top, ``signoff run --only mutants`` (four threads) on commit 6393ff4 and ``signoff run
+--only design,bench,coverage,mutants`` (four threads) on commit ff36976, which adds the two bench
+checks above, drew the same 30 and 20 mutants and passed every check run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - all
+     - control
+     - survivors
+   * - 6393ff4
+     - 28 of 30 caught (93.3%)
+     - 14 of 20 caught (70%), 1 proved equivalent
+     - 10, 18, 90, 91, 94, 96, 103, 109
+   * - ff36976
+     - 28 of 30 caught (93.3%)
+     - 15 of 20 caught (75%), 1 proved equivalent
+     - 10, 18, 90, 91, 94, 96, 103
+
+Mutant 109 is caught by run ``axi`` in the second run. Mutant 103 still survives there, because
+the run that catches it is not in sign-off's bench.
+
 Bench time
 ----------
 
@@ -295,5 +435,10 @@ at a time):
 Not run
 -------
 
-No formal proof was made for slice mutant 0, slice mutant 7 or top mutants 90 and 95 beyond the
-reasoning above, nor for the reach of top mutants 10 and 14. ``make bench-cases`` was not run.
+No formal proof was made for slice mutant 0, slice mutant 7, top mutants 90 and 95 of f260556 or
+top mutants 18, 91 and 96 of 6393ff4 beyond the reasoning above, nor for the reach of top mutants
+10 and 14. ``make bench-cases`` was not run, and it does not yet feed the ``rready`` check or the
+egress unit's bank order check their mutants, which were seen to fail only in the scratch build.
+No stimulus of the twelve runs was found for top mutant 103 of 6393ff4, and top mutant 90 of
+6393ff4 has no check. The bench times above were not measured again. The new checks add no
+simulated cycles, and ``make bench`` ran all thirteen runs in 44.5 s on a shared machine.
