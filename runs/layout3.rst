@@ -75,3 +75,9 @@ through its test-mode select and the port gate alone.
 
 The global route stage's first route ended with 437 units of overflow after 50 congestion
 iterations (M4 154, M2 116, M6 87).
+Its setup repair on the route's parasitics started from -585.7 ps at SS (total -57.6 ns, 1,627
+endpoints), led by the issue stage's ``aws_offset``, against -71.2 ps after the tree. The stage
+had not ended when this record was written, so the top's global route, detailed route, sign-off,
+power and IR over the peak window and hand-off views have not run on the present RTL. The slice's
+global route database was rebuilt once more by make in this run's folder, after a flow file's
+date changed; its final database was not touched.

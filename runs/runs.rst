@@ -1220,6 +1220,6 @@ The deciding runs have their own records:
 - slice layout 3 and sign-off 6, top placement 33 and tree 33: *Slice layout 3 and top placement 33*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 30, ``gro_slice.route.png`` from the
-final database of slice route 1, and ``gro_top.route.png`` from the final database of top
-sign-off 1.
+placed databases of slice placement 8 and top placement 33, ``gro_slice.route.png`` by the rule
+``runs/gro_slice.route.png`` from the final database of slice layout 3, and ``gro_top.route.png``
+from the final database of top sign-off 1.
