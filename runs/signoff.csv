@@ -15,16 +15,16 @@ gro_slice,bench_psh8_split_accept_pct,80
 gro_slice,bench_psh_accept_pct,82.5
 gro_slice,bench_stream_accept_pct,100
 gro_slice,bench_stream_latency_cycles,15
-gro_slice,cell_area_um2,8055.61
+gro_slice,cell_area_um2,8115.37
 gro_slice,core_area_um2,19894.1
 gro_slice,die_area_um2,20520.7
 gro_slice,excepted_endpoints,0
 gro_slice,exceptions,4
-gro_slice,hold_slack_ns,0.001097
+gro_slice,hold_slack_ns,0.002803
 gro_slice,ir_drop_at_margin_pct,0.474286
 gro_slice,period_ns,0.888
-gro_slice,power_mw,34.0342
-gro_slice,setup_slack_ns,0.002966
+gro_slice,power_mw,34.0933
+gro_slice,setup_slack_ns,0.000687
 gro_slice,synth_cells,42425
 gro_slice,timed_endpoints,48492
-gro_slice,wire_length_um,390305
+gro_slice,wire_length_um,393266

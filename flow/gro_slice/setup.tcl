@@ -28,6 +28,11 @@ set resize_extra flow/gro_slice/resize.tcl
 set repair_design_options {-slew_margin 15}
 set repair_design_after_route 1
 
+# Fanout bound of the slew repair. On slice layout 3 one net of 117 loads, spread over a long
+# wire, read 345 ps at SS after the route against the 320 ps limit, though the global route
+# stage's estimate had held it inside its margin.
+set max_fanout 50
+
 # repair after the tree
 set repair_constraints flow/gro_slice/repair.tcl
 

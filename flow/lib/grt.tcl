@@ -68,6 +68,7 @@ if {![info exists grt_hold_clock_routes]} {
   set grt_hold_clock_routes 0
 }
 estimate_parasitics -global_routing
+apply_max_fanout
 repair_design {*}$repair_design_options
 repair_timing -setup -skip_last_gasp -setup_margin $setup_margin -repair_tns $repair_tns
 # the level's tighter budgets hold for setup repair alone
@@ -90,6 +91,14 @@ proc grt_clock_network_nets {} {
     set net [lindex $todo 0]
     set todo [lrange $todo 1 end]
     if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    # a buffer left without loads by the tree's moves has no route and no parasitics
+    set loads 0
+    foreach iterm [$net getITerms] {
+      incr loads [$iterm isInputSignal]
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
       continue
     }
     dict set seen [$net getName] 1
@@ -151,6 +160,7 @@ global_route -congestion_iterations 50 -congestion_report_file $out/reports/grt_
 if {[info exists repair_design_after_route] && $repair_design_after_route} {
   estimate_parasitics -global_routing
   global_route -start_incremental
+  apply_max_fanout
   repair_design {*}$repair_design_options
   detailed_placement -max_displacement {100 100}
   global_route -end_incremental -congestion_report_file $out/reports/grt_congestion_final.rpt

@@ -31,3 +31,11 @@ proc macro_view {macro kind} {
 
 # every macro of the design, read as a black box at either level
 set all_macros {fakeram7_64x256 fakeram7_128x64 fakeram_256x128 fakeram_256x64}
+
+# A level's fanout bound for the slew repair (max_fanout in its setup), which the constraints
+# themselves do not carry.
+proc apply_max_fanout {} {
+  if {[info exists ::max_fanout]} {
+    set_max_fanout $::max_fanout [current_design]
+  }
+}

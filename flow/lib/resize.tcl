@@ -48,6 +48,7 @@ if {![info exists repair_design_options]} {
   set repair_design_options {}
 }
 estimate_parasitics -placement
+apply_max_fanout
 repair_design {*}$repair_design_options
 repair_timing -setup -skip_last_gasp -setup_margin $skew_estimate
 detailed_placement
