@@ -44,6 +44,8 @@ P_ALIGNED_BASE_LO = 83
 P_ALIGNED_BASE_HI = 84
 P_LAST_BEAT_BASE_LO = 85
 P_LAST_BEAT_BASE_HI = 86
+P_LAST_TWO_BASE_LO = 87
+P_LAST_TWO_BASE_HI = 88
 P_EPOCH_POOL = 96
 P_WORDS = 128
 
@@ -479,12 +481,22 @@ def case_workload():
     c.phase = 14
     for _ in range(LONE_FRAMES):
         c.send(raw_frame(c, c.rng.randrange(49, 65)))
+    # lone two-beat frames at 0xF0, split into bursts of one and one beat, then lone three-beat
+    # frames with BUF_BASE 0xE0 into a block, split into two and one
+    c.phase = 15
+    for _ in range(LONE_FRAMES):
+        c.send(raw_frame(c, c.rng.randrange(17, 33)))
+    c.phase = 16
+    for _ in range(LONE_FRAMES):
+        c.send(raw_frame(c, c.rng.randrange(33, 49)))
     c.params[P_ALIGNED_BASE_LO] = 0x00000000
     c.params[P_ALIGNED_BASE_HI] = 0x10
     c.params[P_SPLIT_BASE_LO] = 0x000000D0
     c.params[P_SPLIT_BASE_HI] = 0x10
     c.params[P_LAST_BEAT_BASE_LO] = 0x000000F0
     c.params[P_LAST_BEAT_BASE_HI] = 0x10
+    c.params[P_LAST_TWO_BASE_LO] = 0x000000E0
+    c.params[P_LAST_TWO_BASE_HI] = 0x10
     return c
 
 

@@ -54,6 +54,8 @@ module gro_tb;
   localparam int P_ALIGNED_BASE_HI = 84;
   localparam int P_LAST_BEAT_BASE_LO = 85;
   localparam int P_LAST_BEAT_BASE_HI = 86;
+  localparam int P_LAST_TWO_BASE_LO = 87;
+  localparam int P_LAST_TWO_BASE_HI = 88;
   localparam int P_EPOCH_POOL = 96;
 
   // march c- at one operation a cycle, over the words of the top's and of one slice's macros
@@ -774,7 +776,8 @@ module gro_tb;
       wait_phase(p + 1, 60000);
     end
     // lone frames of one to four beats, then PSH segments with BUF_BASE on a 256-byte block, 0xD0
-    // into one and 0xF0 into one, and lone four-beat frames at 0xF0
+    // into one and 0xF0 into one, lone four-beat and two-beat frames at 0xF0, and lone three-beat
+    // frames at 0xE0
     for (int n = 1; n <= 4; n++)
       measure_accept(6 + n, n, $sformatf("lone%0d_accept_pct", n));
     move_buf_base(params[P_ALIGNED_BASE_LO], params[P_ALIGNED_BASE_HI]);
@@ -784,7 +787,10 @@ module gro_tb;
     move_buf_base(params[P_LAST_BEAT_BASE_LO], params[P_LAST_BEAT_BASE_HI]);
     measure_accept(13, 4, "psh8_last_beat_accept_pct");
     measure_accept(14, 4, "lone4_last_beat_accept_pct");
-    end_checks(14);
+    measure_accept(15, 2, "lone2_last_beat_accept_pct");
+    move_buf_base(params[P_LAST_TWO_BASE_LO], params[P_LAST_TWO_BASE_HI]);
+    measure_accept(16, 3, "lone3_last_two_accept_pct");
+    end_checks(16);
   endtask
 
   task automatic run_latency();
