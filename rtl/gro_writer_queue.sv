@@ -284,12 +284,32 @@ module gro_writer_queue
   assign cmd_src_rem = len_plus[src_extra];
   assign cmd_len = block_burst[dst_extra];
   assign cmd_reads = block_burst[read_extra];
-  assign rem_after = slot_rem - 9'(data_len);
-  assign src_after = (slot_src_rem > 9'(data_len)) ? slot_src_rem - 9'(data_len) : 9'd0;
-  assign len_after = (rem_after < 9'd16) ? rem_after[4:0] : 5'd16;
-  assign reads_after = (src_after < 9'(len_after)) ? src_after[4:0] : len_after;
   assign slot_final = slot_rem == 9'(data_len);
   assign slot_done = data_grant && slot_final;
+
+  // While the slot shows its last burst, the rest after a burst is worked out for the write in
+  // the pending register instead, so the follow registers hold it on the edge the slot takes
+  // that write. follow_pending is a registered copy of slot_final, which keeps the select off
+  // the last-burst compare.
+  logic       follow_pending;
+  logic       rest_pending;
+  logic [7:0] rest_hi;
+  logic [8:0] rest_rem;
+  logic [8:0] rest_src_rem;
+  logic [4:0] rest_len;
+  logic [11:0] rest_dst_beat;
+
+  assign rest_pending = pending_valid && follow_pending;
+  assign rest_hi = rest_pending ? pending_hi : slot_hi;
+  assign rest_rem = rest_pending ? pending_rem : slot_rem;
+  assign rest_src_rem = rest_pending ? pending_src_rem : slot_src_rem;
+  assign rest_len = rest_pending ? pending_len : data_len;
+  assign rest_dst_beat = rest_pending ? pending_dst_beat : slot_dst_beat;
+
+  assign rem_after = rest_rem - 9'(rest_len);
+  assign src_after = (rest_src_rem > 9'(rest_len)) ? rest_src_rem - 9'(rest_len) : 9'd0;
+  assign len_after = (rem_after < 9'd16) ? rem_after[4:0] : 5'd16;
+  assign reads_after = (src_after < 9'(len_after)) ? src_after[4:0] : len_after;
 
   // every beat of the MSDU must be in the ring before the first burst, since the write frees them
   // all. The check is registered from ring counters a cycle old, which can only delay it.
@@ -327,6 +347,10 @@ module gro_writer_queue
 
   assign pending_span = pending_ring_end + ~free_count[7:0];
 
+  logic pending_ready_next;
+
+  assign pending_ready_next = write_pending ? cmd_held : {1'b0, pending_span} < held_beats;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       data_ready <= 1'b0;
@@ -339,7 +363,7 @@ module gro_writer_queue
         data_ready <= pending_ready;
       else
         data_ready <= {1'b0, slot_span} < held_beats;
-      pending_ready <= write_pending ? cmd_held : {1'b0, pending_span} < held_beats;
+      pending_ready <= pending_ready_next;
       room_for_burst <= 6'(aw_count - b_count) < 6'd30;
     end
   end
@@ -452,17 +476,37 @@ module gro_writer_queue
   end
 
   // The burst that the slot shows after the presented one's grant, ready in the grant cycle: the
-  // rest of the write, registered on the edge after each slot load, or the first burst of the
-  // write in the pending register. The issue takes it in that cycle, so a one-beat burst leaves
-  // no gap in W before the next burst of its queue.
+  // rest of the write, registered on the edge after each slot load and on the edge the slot
+  // takes the pending write, or the first burst of the write in the pending register. The issue
+  // takes it in that cycle, so a one-beat burst leaves no gap in W before the next burst of its
+  // queue. follow_ok is worked out for the slot and pending register as they will stand, so it
+  // holds in the cycle after a burst's grant and in the cycle a write reaches the pending register.
   logic        follow_ok;
-  logic        follow_pending;
   logic        slot_moved;
+  logic        slot_next;
+  logic        final_next;
+  logic        pending_next;
+  logic        rest_next;
   logic [7:0]  follow_hi;
   logic [8:0]  follow_rem;
   logic [4:0]  follow_len;
   logic [4:0]  follow_reads;
   logic [11:0] follow_dst_beat;
+
+  assign slot_next = write_direct || from_pending || (slot_valid && !slot_done);
+  assign pending_next = write_pending || (pending_valid && !from_pending);
+  assign rest_next = !write_direct && !(data_grant && !slot_final);
+
+  always_comb begin
+    if (data_grant && !slot_final)
+      final_next = rem_after <= 9'd16;
+    else if (from_pending)
+      final_next = pending_rem == 9'(pending_len);
+    else if (write_direct)
+      final_next = dst_beats == 9'(cmd_len);
+    else
+      final_next = slot_final;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -471,9 +515,8 @@ module gro_writer_queue
       follow_pending <= 1'b0;
     end else begin
       slot_moved <= write_direct || from_pending || data_grant;
-      follow_ok <= slot_valid && !(write_direct || from_pending || data_grant)
-                   && (!slot_final || (pending_valid && pending_ready));
-      follow_pending <= slot_final;
+      follow_ok <= slot_next && (final_next ? pending_next && pending_ready_next : rest_next);
+      follow_pending <= final_next;
     end
   end
 
@@ -481,17 +524,17 @@ module gro_writer_queue
 
   gro_slice_gate u_follow_gate (
     .clk       (clk),
-    .enable    (slot_moved),
+    .enable    (slot_moved || rest_pending),
     .scan_en   (scan_en),
     .gated_clk (follow_clk)
   );
 
   always_ff @(posedge follow_clk) begin
-    follow_hi <= slot_hi + 8'(data_len);
+    follow_hi <= rest_hi + 8'(rest_len);
     follow_rem <= rem_after;
     follow_len <= len_after;
     follow_reads <= reads_after;
-    follow_dst_beat <= slot_dst_beat + 12'(data_len);
+    follow_dst_beat <= rest_dst_beat + 12'(rest_len);
   end
 
   logic [7:0]  next_burst_hi;
@@ -852,6 +895,11 @@ module gro_writer_queue
         else $error("write does not start at the oldest ring beat");
       assert (!(b_valid && aw_count == b_count))
         else $error("B response without a write in flight");
+      assert (!slot_valid || follow_pending == slot_final)
+        else $error("registered last-burst flag differs from the slot");
+      assert (!(data_grant && data_len == 5'd1 && (!slot_final || (pending_valid && pending_ready)))
+              || follow_ok)
+        else $error("one-beat burst granted without the next burst of its queue presented");
       assert (!(accept_done && pending_valid))
         else $error("completion taken while a write of its queue waits in the pending register");
       assert ((cq_after & cq_bok) == '0)
