@@ -630,13 +630,19 @@ or entry in the cycle after the grant. In the grant cycle the completion head ju
 passed over. The write slot also presents, from registers, the burst that it will show after the
 grant: the rest of its write, or the first burst of a write that waits in the pending register.
 That burst can be taken in the grant cycle, so a one-beat burst leaves no gap in W before the next
-burst of its queue. A write taken from ``cmd_`` in the grant cycle is shown in the cycle after.
+burst of its queue. Whether it can be taken is registered from the slot and the pending register
+as they will stand after the edge, and its fields are loaded on the edge after each slot load and
+also on the edge that the slot takes a write from the pending register. A WRITE that reaches the
+pending register can therefore follow in the next cycle, and so can the rest of a write after a
+one-beat first burst taken in the cycle the slot took that write. A write taken from ``cmd_`` in
+the grant cycle is shown in the cycle after.
 
 Each queue takes one command a cycle, because its ready is registered and must hold for either
 kind of command. A WRITE that arrives while the previous write is still being issued waits in a
 pending register, and the write slot takes the next WRITE in the cycle its last burst is granted.
 Copies are split into bursts at 256-byte address blocks, and a split costs no W cycle, wherever
-``BUF_BASE`` stands in its block.
+``BUF_BASE`` stands in its block. Only a write's first burst can start inside a block, and when it
+is a single beat the rest of the write is presented in its grant cycle.
 
 Rewrites and completion entries wait in a completion queue of four entries for each slice and
 leave in command order. A rewrite is issued once every data write of its aggregate has its B response. A completion
@@ -686,14 +692,16 @@ such segments in a row, after which such a stream is accepted at n beats in n + 
 to a single slice are accepted at one in two cycles, because each takes a slot. A barrier stops
 the input until every queue is quiet.
 
-The ``workload`` run measures acceptance, beats accepted over cycles, in eleven phases. The first
+The ``workload`` run measures acceptance, beats accepted over cycles, in thirteen phases. The first
 three count from the first offer. Once the egress ring has filled, the input of the lone and PSH
 streams runs in bursts as the ring's credit returns, so these count between the last beats of two
 MSDUs from the phase's middle on that each end a burst (a stall follows and none precedes), where
 the ring stands at the same point of its credit. The run fails when one of them takes more than
-n + 1 cycles for each n-beat MSDU. A ``BUF_BASE`` of 0xF0 into a block costs most, because every
-copy's first burst is then a single beat. All figures are from run ``workload`` of ``make bench`` with
-``FLUSH_DEPTH`` 4.
+n + 1 cycles for each n-beat MSDU. A ``BUF_BASE`` of 0xF0 into a block costs most in bursts,
+because every copy of two or more beats to buffer offset 0 then starts with a single beat. At 0xE0 a
+three-beat copy is split into two beats and one, so its last burst is a single beat as well. The
+lone and PSH streams are measured at both, and a split costs them no W cycle. All figures are from
+run ``workload`` of ``make bench`` with ``FLUSH_DEPTH`` 4, on the RTL of commit 9ecd8b8.
 
 .. list-table::
    :header-rows: 1
@@ -735,6 +743,12 @@ copy's first burst is then a single beat. All figures are from run ``workload`` 
    * - lone frames of four beats with ``BUF_BASE`` 0xF0 into a block
      - ``lone4_last_beat_accept_pct``
      - 80.0, against 80
+   * - lone frames of two beats at 0xF0, each copy split into 1 and 1 beats
+     - ``lone2_last_beat_accept_pct``
+     - 66.7, against 66.7
+   * - lone frames of three beats with ``BUF_BASE`` 0xE0 into a block, split into 2 and 1 beats
+     - ``lone3_last_two_accept_pct``
+     - 75.0, against 75
 
 W is busy in every cycle of the lone and PSH windows, so their figures stand at the bound with no
 margin.
@@ -1208,8 +1222,7 @@ slice's beat a cycle, so the ties are met only in ``egress``. ``make bench-cases
 checks bad inputs that must fail: ``BUF_BASE_LO`` written during traffic, and two mutants of the
 picker that take the present round-robin pointer instead of the next one.
 
-In ``make bench`` with ``FLUSH_DEPTH`` 4 twelve of the thirteen runs pass, and ``workload`` fails on
-the lone frames of one and two beats (section Throughput). The bench check of ``signoff`` runs the
+In ``make bench`` with ``FLUSH_DEPTH`` 4 all thirteen runs pass. The bench check of ``signoff`` runs the
 first twelve, without the monitors bound inside the design. The measured figures are given in
 sections Throughput and Latency.
 

@@ -97,7 +97,7 @@ views are typical only, so every path through an SRAM is an estimate.
 | `rst_n` to the gated readies and valids | 888 ps with their output budget | +56.2 ps at worst (`m_axi_arvalid`), estimated parasitics | top tree 33 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, and lone four-beat MSDUs 80.0% at 0xF0 | bench run `workload` |
+| lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0 | bench run `workload`, commit 9ecd8b8 |
 | SLVT share of cells | <= 28% | slice 3.1% after global route, top 4.2% after the tree | slice layout 3, top tree 33 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
