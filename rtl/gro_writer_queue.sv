@@ -291,13 +291,15 @@ module gro_writer_queue
   // the pending register instead, so the follow registers hold it on the edge the slot takes
   // that write. follow_pending is a registered copy of slot_final, which keeps the select off
   // the last-burst compare.
-  logic       follow_pending;
-  logic       rest_pending;
-  logic [7:0] rest_hi;
-  logic [8:0] rest_rem;
-  logic [8:0] rest_src_rem;
-  logic [4:0] rest_len;
+  logic        follow_pending;
+  logic        rest_pending;
+  logic [7:0]  rest_hi;
+  logic [8:0]  rest_rem;
+  logic [8:0]  rest_src_rem;
+  logic [4:0]  rest_len;
   logic [11:0] rest_dst_beat;
+  logic [7:0]  hi_after;
+  logic [11:0] dst_after;
 
   assign rest_pending = pending_valid && follow_pending;
   assign rest_hi = rest_pending ? pending_hi : slot_hi;
@@ -306,6 +308,8 @@ module gro_writer_queue
   assign rest_len = rest_pending ? pending_len : data_len;
   assign rest_dst_beat = rest_pending ? pending_dst_beat : slot_dst_beat;
 
+  assign hi_after = rest_hi + 8'(rest_len);
+  assign dst_after = rest_dst_beat + 12'(rest_len);
   assign rem_after = rest_rem - 9'(rest_len);
   assign src_after = (rest_src_rem > 9'(rest_len)) ? rest_src_rem - 9'(rest_len) : 9'd0;
   assign len_after = (rem_after < 9'd16) ? rem_after[4:0] : 5'd16;
@@ -434,13 +438,13 @@ module gro_writer_queue
   // valid), and the late command valid reaches only the gate.
   always_ff @(posedge slot_clk) begin
     if (data_grant && !slot_final) begin
-      slot_hi <= slot_hi + 8'(data_len);
+      slot_hi <= hi_after;
       slot_lo <= slot_shift != 4'd15;
       slot_src_rem <= src_after;
       slot_rem <= rem_after;
       data_len <= len_after;
       data_reads <= reads_after;
-      slot_dst_beat <= slot_dst_beat + 12'(data_len);
+      slot_dst_beat <= dst_after;
       slot_first <= 1'b0;
     end else if (pending_valid) begin
       slot_hi <= pending_hi;
@@ -501,7 +505,8 @@ module gro_writer_queue
     if (data_grant && !slot_final)
       final_next = rem_after <= 9'd16;
     else if (from_pending)
-      final_next = pending_rem == 9'(pending_len);
+      // the rest arithmetic holds the pending write in this cycle
+      final_next = rem_after == 9'd0;
     else if (write_direct)
       final_next = dst_beats == 9'(cmd_len);
     else
@@ -530,11 +535,11 @@ module gro_writer_queue
   );
 
   always_ff @(posedge follow_clk) begin
-    follow_hi <= rest_hi + 8'(rest_len);
+    follow_hi <= hi_after;
     follow_rem <= rem_after;
     follow_len <= len_after;
     follow_reads <= reads_after;
-    follow_dst_beat <= rest_dst_beat + 12'(rest_len);
+    follow_dst_beat <= dst_after;
   end
 
   logic [7:0]  next_burst_hi;
