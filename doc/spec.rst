@@ -701,7 +701,7 @@ n + 1 cycles for each n-beat MSDU. A ``BUF_BASE`` of 0xF0 into a block costs mos
 because every copy of two or more beats to buffer offset 0 then starts with a single beat. At 0xE0 a
 three-beat copy is split into two beats and one, so its last burst is a single beat as well. The
 lone and PSH streams are measured at both, and a split costs them no W cycle. All figures are from
-run ``workload`` of ``make bench`` with ``FLUSH_DEPTH`` 4, on the RTL of commit 9ecd8b8.
+run ``workload`` of ``make bench`` with ``FLUSH_DEPTH`` 4, on the RTL of commit a72454b.
 
 .. list-table::
    :header-rows: 1

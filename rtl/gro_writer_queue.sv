@@ -483,8 +483,9 @@ module gro_writer_queue
   // rest of the write, registered on the edge after each slot load and on the edge the slot
   // takes the pending write, or the first burst of the write in the pending register. The issue
   // takes it in that cycle, so a one-beat burst leaves no gap in W before the next burst of its
-  // queue. follow_ok is worked out for the slot and pending register as they will stand, so it
-  // holds in the cycle after a burst's grant and in the cycle a write reaches the pending register.
+  // queue. follow_ok and follow_pending are worked out for the slot and pending register as they
+  // will stand after the edge, so follow_ok can be high in the cycle after a slot move and in the
+  // first cycle a WRITE stands in the pending register.
   logic        follow_ok;
   logic        slot_moved;
   logic        slot_next;

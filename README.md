@@ -92,20 +92,20 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +3.0 ps WNS | slice sign-off 6 (slice layout 3) |
 | hold at FF, slice | >= 0 | +1.1 ps | slice sign-off 6 |
-| core clock at SS, top | 888 ps, WNS >= 0 | on the present RTL -71.2 ps after the tree (top tree 33); earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33 |
+| core clock at SS, top | 888 ps, WNS >= 0 | on the RTL of commit 5b5ecc3 -71.2 ps after the tree (top tree 33), not yet laid out on the present RTL; earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | `rst_n` to the gated readies and valids | 888 ps with their output budget | +56.2 ps at worst (`m_axi_arvalid`), estimated parasitics | top tree 33 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0 | bench run `workload`, commit 9ecd8b8 |
+| lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0 | bench run `workload`, commit a72454b |
 | SLVT share of cells | <= 28% | slice 3.1% after global route, top 4.2% after the tree | slice layout 3, top tree 33 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 6 (`routing`), `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 34.0 mW over the workload's peak window, against its 0.5% share (pass, slice layout 3); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice sign-off 6; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,425 synthesized | slice sign-off 6 (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 49,861 logic cells synthesized, **over** | top placement 33, commit 5b5ecc3 (`scripts/cell_mix.py`) |
-| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the present bench (commit ff36976), every survivor answered | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commit ff36976 |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 50,293 logic cells synthesized on the present RTL; 49,861 for top placement 33; **over** | `make synth-top` on commit a72454b, top placement 33 on commit 5b5ecc3 (`scripts/cell_mix.py`) |
+| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commit a72454b (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered) | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976 and a72454b |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (37 pins over the slew limit at SS on one net, listed in `signoff/pending`), **missed** | slice sign-off 6, on slice layout 3 with the RTL and bench of commit 6393ff4 (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
@@ -179,8 +179,9 @@ only to its tree (runs/layout3.rst).
   try stopped in the detailed route on two scan flops' SE pins without an access point
   (DRT-1231), so the flow keeps the layout without it and `gro_slice:electrical` is listed in
   `signoff/pending` (runs/layout3.rst).
-- The top has no layout on the present RTL beyond its tree (tree 33, -71.2 ps at SS); its global
-  route stage had not ended when this record was written. The top's power and IR drop over the
+- The top has no layout beyond its tree on the RTL of commit 5b5ecc3 (tree 33, -71.2 ps at SS),
+  and none on the present RTL, whose writer queue has changed since (commit a72454b). The global
+  route stage on tree 33 had not ended when this record was written. The top's power and IR drop over the
   workload's peak window, its sign-off and `make handoff` therefore have not run on it, and the
   top grid figures in the IR row are still those at the placed power.
 - The writer's B error register (`b_error_q`) now gates the early completion request of all four
@@ -285,8 +286,10 @@ only to its tree (runs/layout3.rst).
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
-- The top's own logic is 49,861 cells against 42,000 (synthesis of commit 5b5ecc3, top placement 33;
-  listed in `signoff/pending`).
+- The top's own logic is 50,293 cells against 42,000 (`make synth-top` on commit a72454b; 49,861 in
+  the synthesis of commit 5b5ecc3 for top placement 33; listed in `signoff/pending`). Top tree 33
+  is laid out on commit 5b5ecc3, without the writer queue's next-burst mend for copies split at a
+  256-byte block.
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
   prerequisites of the slice's databases, so a change to it alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
