@@ -172,12 +172,12 @@ Stopping and test:
 Status
 ------
 
-The block is not signed off. The slice is laid out on the present RTL (*Runs*, slice layout 3),
-and its full sign-off passes every check but the slew limit, which 37 pins on one net miss at SS
-(*Runs*, slice sign-off 6). The top has been routed once, in part, on an earlier RTL, and its
-sign-off on that route failed (*Runs*, top sign-off 1). On the RTL before the writer queue's last
-change it is laid out to its clock tree, which misses setup by 71.2 ps at SS (*Runs*, top tree 33),
-and the present RTL has no layout yet. The top's own logic (50,293 cells in synthesis of the
+The block is not signed off. The slice is laid out on the present RTL and its full sign-off
+passes (*Runs*, slice layout 4 and slice sign-off 7). The top has been routed once, in part, on an
+earlier RTL, and its sign-off on that route failed (*Runs*, top sign-off 1). On the RTL before the
+writer queue's last change it is laid out to its clock tree, which misses setup by 58.7 ps at SS
+(*Runs*, top tree 34), and its global route stage has not ended. The present RTL has no top
+layout yet. The top's own logic (50,293 cells in synthesis of the
 present RTL) is over its limit of 42,000. Sign-off's function checks (design, bench, coverage and
 mutants) pass on the present RTL, and every lone MSDU and split copy rate that run ``workload``
 measures is met (*Specification*, section Throughput). The die size, pin positions and power above

@@ -1170,6 +1170,52 @@ without macros, fill or taps.
      - not run
      - 11,207
 
+   * - slice layout 4
+     - gro_slice
+     - slice layout 3's flow with a fanout bound of 50 in the slew repair (280 buffers on 140 nets at placement), RTL of commit 612b44d, eight threads, synthesis to stream; placement +24.0 ps ideal, tree +0.9 ps, global route -12.5 ps (hold +3.7 ps at FF), extracted route -29.6 ps, 16 SLVT swaps
+     - +0.6
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 (router)
+     - 8,115
+   * - slice sign-off 7
+     - gro_slice
+     - full ``signoff run --record`` on slice layout 4 with the RTL and bench of commit 84e9fbe: SIGNOFF PASS, 28 checks; power 34.1 mW over the peak window, 0.474% drop at 1.25 times
+     - +0.7
+     - n/a
+     - +2.8 (FF)
+     - 0
+     - pass (sign-off)
+     - 8,115
+   * - top placement 34
+     - gro_top
+     - the committed flow on the RTL of commit 5b5ecc3 with slice layout 4's tree views, six threads; a global route probe on it (three congestion iterations) left 53 units of overflow, all at the west mouth of the middle channel, and read -39.5 ps
+     - +16.6 / -13.4
+     - 0 / -332
+     - +32.8 (SS)
+     - n/a
+     - n/a
+     - 10,862
+   * - top tree 34
+     - gro_top
+     - the tree stage on placement 34; a global route probe on it (three iterations) left 69 units and read -155.4 ps, led by the register bank's address into its read data and its error flag into the word clock gates
+     - -58.7
+     - -3,974
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 11,181
+   * - top global route 15
+     - gro_top
+     - the global route stage on tree 34 with slice layout 4's final views, seven threads: no overflow after the first route, setup repair from -116.2 to -34.4 ps; stopped at the hold parasitics' merge (23 clock buffers without loads had no route)
+     - -34.4 (after setup repair)
+     - -12,944
+     - not reached
+     - 0
+     - not run
+     - not measured
+
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
 that called for it. Commits 3d6f4e9 and 6af91f2 (the slices' registered answers and the
@@ -1218,8 +1264,9 @@ The deciding runs have their own records:
   24 to 27 and global route probes 16 to 21: *Channel inverters between the columns: top
   placements 26 to 29, trees 24 to 27*; top placement 30, tree 28 and global route probes 22 and 23 there too
 - slice layout 3 and sign-off 6, top placement 33 and tree 33: *Slice layout 3 and top placement 33*
+- slice layout 4 and sign-off 7, top placement 34, tree 34 and global route 15: *Slice layout 4 and top tree 34*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 33, ``gro_slice.route.png`` by the rule
-``runs/gro_slice.route.png`` from the final database of slice layout 3, and ``gro_top.route.png``
+``runs/gro_slice.route.png`` from the final database of slice layout 4, and ``gro_top.route.png``
 from the final database of top sign-off 1.

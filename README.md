@@ -13,10 +13,10 @@ egress banks and one 256x64 free-buffer cache at the top.
 
 ![Placed top level, slices stacked north to south](runs/gro_top.place.png)
 
-**The design is not signed off.** The slice was, on its RTL before commit 687c46f: slice layout 2
-has been taken through scan, clock tree, routing, an ECO, fill and its stream, and `signoff run`
-passes on it in full (slice sign-off 4, run again on that RTL and bench, and slice sign-off 5 on the same layout
-rebuilt from the committed files, with the same figures). The top has been taken to a stream and through a full `signoff run` once (top
+**The design is not signed off.** The slice is, on its present RTL (commit 612b44d): slice layout 4
+has been taken through scan, clock tree, routing, fill and its stream, and the full `signoff run`
+on it gives SIGNOFF PASS (slice sign-off 7, with the RTL and bench of commit 84e9fbe, before the
+writer's split-copy mend, which changes the top alone). The top has been taken to a stream and through a full `signoff run` once (top
 sign-off 1), on a route that had not ended: the first part of top route 6, with 6,873 router
 markers, and without the route ECO that was to follow it. That run fails in nine checks, listed
 in `signoff/pending` and in the open items below, except `levels`, which failed because the
@@ -83,31 +83,31 @@ Other targets:
 ## Targets and results
 
 Figures name the run that gave them; runs are listed in [runs/runs.rst](runs/runs.rst). "Slice
-sign-off 6" is the full `signoff run` on the final database of slice layout 3, whose figures
+sign-off 7" is the full `signoff run` on the final database of slice layout 4, whose figures
 stand in `runs/signoff.csv`. Top figures come from placement and the tree, on estimated
 parasitics, and from the global route stage, on the router's parasitics unless marked. The SRAM
 views are typical only, so every path through an SRAM is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, slice | 888 ps, WNS >= 0 | +3.0 ps WNS | slice sign-off 6 (slice layout 3) |
-| hold at FF, slice | >= 0 | +1.1 ps | slice sign-off 6 |
+| core clock at SS, slice | 888 ps, WNS >= 0 | +0.7 ps WNS | slice sign-off 7 (slice layout 4) |
+| hold at FF, slice | >= 0 | +2.8 ps | slice sign-off 7 |
 | core clock at SS, top | 888 ps, WNS >= 0 | on the RTL of commit 5b5ecc3 -71.2 ps after the tree (top tree 33), not yet laid out on the present RTL; earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | `rst_n` to the gated readies and valids | 888 ps with their output budget | +56.2 ps at worst (`m_axi_arvalid`), estimated parasitics | top tree 33 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0 | bench run `workload`, commit a72454b |
-| SLVT share of cells | <= 28% | slice 3.1% after global route, top 4.2% after the tree | slice layout 3, top tree 33 |
+| SLVT share of cells | <= 28% | slice 3.1% after global route, top 4.6% after the tree | slice layout 4, top tree 34 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
-| signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 6 (`routing`), `flow/*/setup.tcl` |
-| static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 34.0 mW over the workload's peak window, against its 0.5% share (pass, slice layout 3); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice sign-off 6; `make slice-ir` on slice tree 2 and top placement 5 |
-| slice cells | <= 66,000 (1.5 x 44,000) | 42,425 synthesized | slice sign-off 6 (`size`) |
+| signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 7 (`routing`), `flow/*/setup.tcl` |
+| static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 34.1 mW over the workload's peak window, against its 0.5% share (pass, slice layout 4); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice sign-off 7; `make slice-ir` on slice tree 2 and top placement 5 |
+| slice cells | <= 66,000 (1.5 x 44,000) | 42,425 synthesized | slice sign-off 7 (`size`) |
 | top's own cells | <= 42,000 (1.5 x 28,000) | 50,293 logic cells synthesized on the present RTL; 49,861 for top placement 33; **over** | `make synth-top` on commit a72454b, top placement 33 on commit 5b5ecc3 (`scripts/cell_mix.py`) |
 | mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commit a72454b (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered) | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976 and a72454b |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
-| sign-off, slice | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, electrical fails (37 pins over the slew limit at SS on one net, listed in `signoff/pending`), **missed** | slice sign-off 6, on slice layout 3 with the RTL and bench of commit 6393ff4 (`runs/signoff.csv`) |
+| sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice sign-off 7, on slice layout 4 with the RTL and bench of commit 84e9fbe (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
 
 ## RTL freeze
@@ -168,20 +168,20 @@ segment's decision go ahead with two free command-queue entries, its WRITE and A
 slice's header-order FIFO 22 deep, so that one-beat lone MSDUs reach one in two cycles. Commit
 05a2a71 takes the core reset out of the parser's and the writer's port readies and valids, which
 the top's port gates already take, for the reset budget of `rst_n` to those ports (tree 33: +56.2 ps
-at worst, against -58.8 ps on tree 32). The slice is laid out on this RTL (slice layout 3), the top
-only to its tree (runs/layout3.rst).
+at worst, against -58.8 ps on tree 32). The slice is laid out on this RTL (slice layout 4, runs/layout4.rst), the top
+only to its tree (top tree 34).
 
 ## Open items
 
-- Slice layout 3 misses the slew limit on one net of 117 loads (37 pins at SS, up to 345.2 ps
-  against 320 ps), which its global route stage held within the limit on the router's estimate.
-  A slew repair on the routed database (a mode of the route ECO) was tried three times and each
-  try stopped in the detailed route on two scan flops' SE pins without an access point
-  (DRT-1231), so the flow keeps the layout without it and `gro_slice:electrical` is listed in
-  `signoff/pending` (runs/layout3.rst).
-- The top has no layout beyond its tree on the RTL of commit 5b5ecc3 (tree 33, -71.2 ps at SS),
-  and none on the present RTL, whose writer queue has changed since (commit a72454b). The global
-  route stage on tree 33 had not ended when this record was written. The top's power and IR drop over the
+- Slice layout 4 meets the slew limit through a fanout bound of 50 in the flow's slew repair,
+  so the slew repair of the route ECO is not needed. It stays in the tree as
+  `eco/slice_slew_repair.patch`, outside the build and CI, and applies to commit 6393ff4.
+- The top's last layout is top tree 34, on the RTL of commit 5b5ecc3 with slice layout 4's views:
+  placement 34 read +16.6 ps with ideal clocks, tree 34 -58.7 ps at SS. It lacks the writer's
+  split-copy mend (commit a72454b). Its global route stage's first route ended with no overflow and
+  its setup repair took the route's -116.2 ps to -34.4 ps, but the stage stopped at the merge of
+  the hold parasitics on 23 clock buffers without loads (fixed in commit 84e9fbe), and was not
+  run again before this record. So the top has no global route, detailed route or final database. The top's power and IR drop over the
   workload's peak window, its sign-off and `make handoff` therefore have not run on it, and the
   top grid figures in the IR row are still those at the placed power.
 - The writer's B error register (`b_error_q`) now gates the early completion request of all four
