@@ -75,6 +75,6 @@ The stage then stopped before its hold repair::
 The 23 missing nets are clock buffers' outputs with no load left (``clkbuf_leaf_12_clk``,
 ``delaynet_9_clk``, ``channel_clock_mid_3`` and others), which have no route and no parasitics.
 The stage now leaves such nets out of the clock network it merges. It was started again and
-stopped unfinished at the session's end, so the top has no global route database, detailed route,
+stopped unfinished, so the top has no global route database, detailed route,
 sign-off, power and IR over the peak window or hand-off views on this tree. The buffers without
 loads are still in the database and cost clock power until the tree stage removes them.

@@ -188,6 +188,13 @@ only to its tree (top tree 34).
   queues and starts the worst synthesized path into `aws_offset`. A copy beside each queue can be
   made if the layout finds the net long. The lone and PSH streams of run `workload` stand exactly at
   n in n + 1 with W busy in every cycle, so any cycle lost there fails the run.
+- Run `workload`'s phase of lone three-beat MSDUs at `BUF_BASE` 0xE0 reads 75.0% on the RTL
+  before commit a72454b too: with its committed case seed the writer's queue settles into a
+  schedule that loses no cycle, and the miss (66.6%) showed only with other seeds, outside the
+  repository. The two-beat phase at 0xF0 fails there (57.1%). The follow registers' load in the
+  cycle that the slot takes the pending write is needed by no measured rate, since a completion
+  fills that cycle in every stream, so only an assertion in the queue guards it, and sign-off's
+  mutant runs switch assertions off. Merge writes at a block split are argued, not measured.
 - The top's mutant draw on commit 6393ff4 leaves seven survivors (runs/mutant_survivors.rst). Mutant
   109 is now caught by run `axi`. Mutant 103 is caught only by run `egress` of `make bench`, which
   sign-off's bench leaves out. Mutants 18, 91 and 96 are argued equivalent at the ports from monitor
