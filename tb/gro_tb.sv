@@ -735,6 +735,85 @@ module gro_tb;
     wait_phase(p, 60000);
   endtask
 
+  // Streams of mixed lengths are measured with wready held low until the input has stalled for
+  // 300 cycles, so that the egress ring starts full and the input then follows W alone. From 200
+  // cycles after wready rises, the window runs between two accepted beats that each end a burst of
+  // input (the next beat offered waits), and must reach the phase's beats over its beats plus
+  // MSDUs, since each lone MSDU costs one W beat for its completion.
+  task automatic measure_mix(input int p, input string figure);
+    int beats;
+    int msdus;
+    bit sent;
+    int stalled;
+    longint settled;
+    bit taken;
+    int accepted;
+    longint start;
+    longint stop;
+    int start_count;
+    int stop_count;
+    int window_beats;
+    longint cycles;
+    beats = 0;
+    msdus = 0;
+    for (int m = 0; m < u_score.msdus; m++)
+      if (u_score.phase(m) == p) begin
+        beats += u_mac.beat_count(m);
+        msdus++;
+      end
+    sent = 0;
+    stalled = 0;
+    taken = 0;
+    accepted = 0;
+    start = -1;
+    stop = -1;
+    start_count = 0;
+    stop_count = 0;
+    u_axi.w_hold = 1;
+    fork
+      begin
+        send_phase(p);
+        sent = 1;
+      end
+      begin
+        while (!sent && stalled < 300) begin
+          @(negedge clk);
+          #0.2;
+          stalled = s_axis_tready ? 0 : stalled + 1;
+        end
+        u_axi.w_hold = 0;
+        settled = cycle + 200;
+        while (!sent) begin
+          @(negedge clk);
+          #0.2;
+          if (cycle >= settled && taken && s_axis_tvalid && !s_axis_tready) begin
+            if (start < 0) begin
+              start = cycle;
+              start_count = accepted;
+            end
+            stop = cycle;
+            stop_count = accepted;
+          end
+          taken = s_axis_tvalid && s_axis_tready;
+          accepted += int'(taken);
+        end
+      end
+    join
+    if (stalled < 300)
+      fail($sformatf("%s: the input never stalled for 300 cycles with wready held low", figure));
+    window_beats = stop_count - start_count;
+    cycles = stop - start;
+    if (start < 0 || window_beats < 4 * beats / msdus) begin
+      fail($sformatf("%s: no window of input bursts after wready rose", figure));
+      cycles = 1;
+    end
+    $display("FIGURE %s %0.1f", figure, 100.0 * window_beats / cycles);
+    if (longint'(window_beats) * (beats + msdus) < longint'(beats) * cycles)
+      fail($sformatf("%s: %0d beats accepted in %0d cycles, under %0d in %0d", figure, window_beats,
+                     cycles, beats, beats + msdus));
+    wait_phase(p, 60000);
+  endtask
+
   // runs
 
   task automatic run_workload();
@@ -790,7 +869,12 @@ module gro_tb;
     measure_accept(15, 2, "lone2_last_beat_accept_pct");
     move_buf_base(params[P_LAST_TWO_BASE_LO], params[P_LAST_TWO_BASE_HI]);
     measure_accept(16, 3, "lone3_last_two_accept_pct");
-    end_checks(16);
+    // one-beat frames between split copies, one and two beats at 0xF0, one and three at 0xE0
+    move_buf_base(params[P_LAST_BEAT_BASE_LO], params[P_LAST_BEAT_BASE_HI]);
+    measure_mix(17, "mix12_last_beat_accept_pct");
+    move_buf_base(params[P_LAST_TWO_BASE_LO], params[P_LAST_TWO_BASE_HI]);
+    measure_mix(18, "mix13_last_two_accept_pct");
+    end_checks(18);
   endtask
 
   task automatic run_latency();
