@@ -489,11 +489,12 @@ def case_workload():
     c.phase = 16
     for _ in range(LONE_FRAMES):
         c.send(raw_frame(c, c.rng.randrange(33, 49)))
-    # one-beat frames between split copies, one and two beats at 0xF0, then one and three at 0xE0
-    for phase, long_beats in ((17, 2), (18, 3)):
+    # one-beat frames between split copies: one and two beats in turn at 0xF0, one and three at
+    # 0xE0, then one, one and two at 0xF0
+    for phase, turn in ((17, (1, 2)), (18, (1, 3)), (19, (1, 1, 2))):
         c.phase = phase
         for i in range(LONE_FRAMES):
-            beats = long_beats if i % 2 else 1
+            beats = turn[i % len(turn)]
             c.send(raw_frame(c, c.rng.randrange(max(8, 16 * beats - 15), 16 * beats + 1)))
     c.params[P_ALIGNED_BASE_LO] = 0x00000000
     c.params[P_ALIGNED_BASE_HI] = 0x10

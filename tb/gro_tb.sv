@@ -738,33 +738,54 @@ module gro_tb;
   // Streams of mixed lengths are measured with wready held low until the input has stalled for
   // 300 cycles, so that the egress ring starts full and the input then follows W alone. From 200
   // cycles after wready rises, the window runs between two accepted beats that each end a burst of
-  // input (the next beat offered waits), and must reach the phase's beats over its beats plus
-  // MSDUs, since each lone MSDU costs one W beat for its completion.
+  // input (the next beat offered waits) at the same place in the phase's turn of lengths, so that
+  // it holds whole turns. It must reach a turn's beats over its beats plus MSDUs, since each
+  // lone MSDU costs one W beat for its completion.
   task automatic measure_mix(input int p, input string figure);
-    int beats;
+    int first;
     int msdus;
+    int turn;
+    int turn_beats;
     bit sent;
     int stalled;
     longint settled;
     bit taken;
     int accepted;
+    int place;
+    int start_place;
     longint start;
     longint stop;
     int start_count;
     int stop_count;
     int window_beats;
     longint cycles;
-    beats = 0;
+    first = -1;
     msdus = 0;
     for (int m = 0; m < u_score.msdus; m++)
       if (u_score.phase(m) == p) begin
-        beats += u_mac.beat_count(m);
+        first = first < 0 ? m : first;
         msdus++;
       end
+
+    // the shortest turn that repeats the lengths over the phase
+    turn = 0;
+    for (int k = 1; k <= 8 && turn == 0; k++) begin
+      turn = k;
+      for (int m = first; m + k < first + msdus; m++)
+        if (u_mac.beat_count(m) != u_mac.beat_count(m + k))
+          turn = 0;
+    end
+    if (turn == 0)
+      fail($sformatf("%s: phase %0d repeats no turn of up to eight lengths", figure, p));
+    turn_beats = 0;
+    for (int m = first; m < first + turn; m++)
+      turn_beats += u_mac.beat_count(m);
+
     sent = 0;
     stalled = 0;
     taken = 0;
     accepted = 0;
+    start_place = -1;
     start = -1;
     stop = -1;
     start_count = 0;
@@ -786,13 +807,16 @@ module gro_tb;
         while (!sent) begin
           @(negedge clk);
           #0.2;
-          if (cycle >= settled && taken && s_axis_tvalid && !s_axis_tready) begin
+          if (cycle >= settled && taken && s_axis_tvalid && !s_axis_tready && turn != 0) begin
+            place = ((u_mac.current - first) % turn) * 256 + u_mac.current_beat;
             if (start < 0) begin
               start = cycle;
               start_count = accepted;
+              start_place = place;
+            end else if (place == start_place) begin
+              stop = cycle;
+              stop_count = accepted;
             end
-            stop = cycle;
-            stop_count = accepted;
           end
           taken = s_axis_tvalid && s_axis_tready;
           accepted += int'(taken);
@@ -803,14 +827,14 @@ module gro_tb;
       fail($sformatf("%s: the input never stalled for 300 cycles with wready held low", figure));
     window_beats = stop_count - start_count;
     cycles = stop - start;
-    if (start < 0 || window_beats < 4 * beats / msdus) begin
-      fail($sformatf("%s: no window of input bursts after wready rose", figure));
+    if (stop < 0 || window_beats < 10 * turn_beats) begin
+      fail($sformatf("%s: no window of ten turns between input bursts after wready rose", figure));
       cycles = 1;
     end
     $display("FIGURE %s %0.1f", figure, 100.0 * window_beats / cycles);
-    if (longint'(window_beats) * (beats + msdus) < longint'(beats) * cycles)
+    if (longint'(window_beats) * (turn_beats + turn) < longint'(turn_beats) * cycles)
       fail($sformatf("%s: %0d beats accepted in %0d cycles, under %0d in %0d", figure, window_beats,
-                     cycles, beats, beats + msdus));
+                     cycles, turn_beats, turn_beats + turn));
     wait_phase(p, 60000);
   endtask
 
@@ -869,12 +893,15 @@ module gro_tb;
     measure_accept(15, 2, "lone2_last_beat_accept_pct");
     move_buf_base(params[P_LAST_TWO_BASE_LO], params[P_LAST_TWO_BASE_HI]);
     measure_accept(16, 3, "lone3_last_two_accept_pct");
-    // one-beat frames between split copies, one and two beats at 0xF0, one and three at 0xE0
+    // one-beat frames between split copies: one and two beats at 0xF0, one and three at 0xE0, and
+    // one, one and two at 0xF0
     move_buf_base(params[P_LAST_BEAT_BASE_LO], params[P_LAST_BEAT_BASE_HI]);
     measure_mix(17, "mix12_last_beat_accept_pct");
     move_buf_base(params[P_LAST_TWO_BASE_LO], params[P_LAST_TWO_BASE_HI]);
     measure_mix(18, "mix13_last_two_accept_pct");
-    end_checks(18);
+    move_buf_base(params[P_LAST_BEAT_BASE_LO], params[P_LAST_BEAT_BASE_HI]);
+    measure_mix(19, "mix112_last_beat_accept_pct");
+    end_checks(19);
   endtask
 
   task automatic run_latency();
