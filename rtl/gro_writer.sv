@@ -204,6 +204,7 @@ module gro_writer
   // command queues
   logic [3:0]        data_req;
   logic [3:0]        data_grant;
+  logic [3:0]        grant_next;
   logic [3:0]        cq_req;
   logic [3:0]        cq_grant;
   logic [3:0]        cq_urgent;
@@ -264,6 +265,7 @@ module gro_writer
       .b_error        (b_error_q),
       .data_req       (data_req[q]),
       .data_grant     (data_grant[q]),
+      .grant_next     (grant_next[q]),
       .cq_req         (cq_req[q]),
       .cq_grant       (cq_grant[q]),
       .cq_urgent      (cq_urgent[q]),
@@ -333,6 +335,7 @@ module gro_writer
     .cq_base       (cq_base),
     .data_req      (data_req),
     .data_grant    (data_grant),
+    .grant_next    (grant_next),
     .cq_req        (cq_req),
     .cq_grant      (cq_grant),
     .cq_urgent     (cq_urgent),

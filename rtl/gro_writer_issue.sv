@@ -8,6 +8,7 @@ module gro_writer_issue (
 
   input  logic [3:0]        data_req,
   output logic [3:0]        data_grant,
+  output logic [3:0]        grant_next,
   input  logic [3:0]        cq_req,
   output logic [3:0]        cq_grant,
 
@@ -186,7 +187,8 @@ module gro_writer_issue (
 
   // A queue's data burst goes ahead of its own rewrite or completion, so a segment's first beat
   // does not wait behind its flow's flush. Once two or more completions wait they go first,
-  // because a stream of writes would otherwise hold them until the queue fills.
+  // because a stream of writes would otherwise hold them until the queue fills, but not ahead of
+  // the later bursts of a write (cq_urgent is low then).
   assign take_cq = cq_want & (~data_want | cq_urgent);
   assign req = data_want | cq_want;
 
@@ -268,13 +270,15 @@ module gro_writer_issue (
   assign cont = steps_left != 5'd0 && r1_open;
   assign start = steps_left == 5'd0 && r1_open && aw_room && found;
 
+  assign grant_next = start ? pick_data : 4'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cq_grant <= '0;
       data_grant <= '0;
     end else begin
       cq_grant <= start ? pick_cq : 4'd0;
-      data_grant <= start ? pick_data : 4'd0;
+      data_grant <= grant_next;
     end
   end
 

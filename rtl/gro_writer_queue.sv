@@ -25,6 +25,7 @@ module gro_writer_queue
 
   output logic        data_req,
   input  logic        data_grant,
+  input  logic        grant_next,
   output logic        cq_req,
   input  logic        cq_grant,
 
@@ -175,19 +176,6 @@ module gro_writer_queue
   assign accept = cmd_valid && cmd_ready;
   assign accept_write = accept && cmd_data.op == OP_WRITE;
   assign accept_done = accept && cmd_data.op != OP_WRITE;
-
-  // Command ready, registered, so it cannot know the next command's kind. It is high while the
-  // pending write register will be free and the completion queue has room, and a write that comes
-  // while the slot is still issuing waits in that register.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cmd_ready <= 1'b0;
-    end else begin
-      logic [CW-1:0] count_next;
-      count_next = cq_count + CW'(accept_done) - CW'(cq_pop);
-      cmd_ready <= !(write_pending || (pending_valid && !from_pending)) && count_next != CW'(CQ_DEPTH);
-    end
-  end
 
   // write decode
   logic [3:0]  src_low;
@@ -378,8 +366,8 @@ module gro_writer_queue
   // register if one waits there, else from the command.
   assign slot_open = !slot_valid || slot_done;
   assign from_pending = pending_valid && slot_open;
-  assign write_direct = accept_write && slot_open;
-  assign write_pending = accept_write && !slot_open;
+  assign write_direct = accept_write && slot_open && !pending_valid;
+  assign write_pending = accept_write && !(slot_open && !pending_valid);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -514,6 +502,21 @@ module gro_writer_queue
       final_next = slot_final;
   end
 
+  // Command ready, registered, so it cannot know the next command's kind. It is high while the
+  // pending write register will be free and the completion queue has room, and a write that comes
+  // while the slot is still issuing waits in that register. The register is also counted free in
+  // the cycle the slot will take its write, which the issue's pick shows a cycle ahead, since the
+  // slice's command queue refills only every other cycle and a lost command cycle costs it two.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cmd_ready <= 1'b0;
+    end else begin
+      logic [CW-1:0] count_next;
+      count_next = cq_count + CW'(accept_done) - CW'(cq_pop);
+      cmd_ready <= (!pending_next || (grant_next && final_next)) && count_next != CW'(CQ_DEPTH);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_moved <= 1'b0;
@@ -638,7 +641,7 @@ module gro_writer_queue
       if (accept_done) begin
         cq_valid[cq_tail] <= 1'b1;
         cq_bok[cq_tail] <= 1'b0;
-        cq_after[cq_tail] <= slot_valid && !slot_done;
+        cq_after[cq_tail] <= (slot_valid && !slot_done) || from_pending;
         cq_btag[cq_tail] <= aw_count + 6'(data_grant);
         cq_tail <= (cq_tail == PW'(CQ_DEPTH - 1)) ? '0 : cq_tail + 1'b1;
       end
@@ -794,7 +797,10 @@ module gro_writer_queue
     return mask;
   endfunction
 
-  assign cq_urgent = cq_count >= CW'(2);
+  // Waiting completions give way to the later bursts of the write in the slot, so that the write
+  // ends and the slot takes the pending write as early as it can, because the queue takes no
+  // further command until then. In a grant cycle the burst on offer is the follow burst.
+  assign cq_urgent = cq_count >= CW'(2) && (data_grant ? follow_pending : slot_first);
   assign data_steps = data_len - 5'd1;
   assign data_rd_a = data_reads != 5'd0;
   assign data_rd_b = slot_lo;
@@ -891,8 +897,10 @@ module gro_writer_queue
 
   always @(posedge clk) begin
     if (rst_n && reset_seen) begin
-      assert (!(accept_write && pending_valid))
+      assert (!(accept_write && pending_valid && !from_pending))
         else $error("write command taken while another waits in the pending register");
+      assert (!(cmd_ready && pending_valid && !from_pending))
+        else $error("command ready while the pending register keeps its write");
       assert (ring_after == ring_slot + 16'd1)
         else $error("completion ring's next slot register differs from its slot");
       assert (!(accept_done && cq_count == CW'(CQ_DEPTH)))
@@ -906,7 +914,7 @@ module gro_writer_queue
       assert (!(data_grant && data_len == 5'd1 && (!slot_final || (pending_valid && pending_ready)))
               || follow_ok)
         else $error("one-beat burst granted without the next burst of its queue presented");
-      assert (!(accept_done && pending_valid))
+      assert (!(accept_done && pending_valid && !from_pending))
         else $error("completion taken while a write of its queue waits in the pending register");
       assert ((cq_after & cq_bok) == '0)
         else $error("completion marked ready before its write's last burst was granted");
