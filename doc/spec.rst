@@ -640,6 +640,15 @@ the grant cycle is shown in the cycle after.
 Each queue takes one command a cycle, because its ready is registered and must hold for either
 kind of command. A WRITE that arrives while the previous write is still being issued waits in a
 pending register, and the write slot takes the next WRITE in the cycle its last burst is granted.
+No command is taken while a WRITE waits there, except in the cycle the slot takes it. The ready
+for that cycle is raised when the issue stage takes the slot's last burst, which it reports to the
+queues a cycle ahead of the grant. A queue's data burst goes ahead of its own rewrite or
+completion, so a segment's first beat does not wait behind its flow's flush. Once two or more
+completions wait they go ahead of a write's first burst, but never ahead of its later bursts, so
+that the write ends and the pending register frees as early as it can. Both rules matter because
+the slice's command queue refills two entries at a time on every other cycle, so each command
+cycle that the writer loses costs the slice two.
+
 Copies are split into bursts at 256-byte address blocks, and a split costs no W cycle, wherever
 ``BUF_BASE`` stands in its block. Only a write's first burst can start inside a block, and when it
 is a single beat the rest of the write is presented in its grant cycle.
@@ -659,11 +668,11 @@ that queue's completions until the host frees entries.
 The command model fixes two further rules (*Richelieu-GRO models*, rules M7 and M8). First, a
 completion entry waits for every data write that the writer took before it, including a WRITE
 taken from ``cmd_`` that is not yet on AW. ``rtl/gro_writer_queue.sv`` reaches this by another
-route. A FLUSH or ALONE taken while a WRITE of its queue is still being issued takes its count of
-AW bursts when that WRITE's last burst is granted, and no command is taken while a WRITE waits in
-the pending register, so the count covers every earlier write. The entry waits until the B
-responses reach that count. The outcome is the rule's, but the model does not check this form of
-it. Second, the writer keeps its own index of the next completion entry, which runs ahead of
+route. A FLUSH or ALONE taken while a WRITE of its queue is still being issued, or in the cycle the
+slot takes a WRITE from the pending register, takes its count of AW bursts when that WRITE's last
+burst is granted. No other command is taken while a WRITE waits in the pending register, so the
+count covers every earlier write. The entry waits until the B responses reach that count. The
+outcome is the rule's, but the model does not check this form of it. Second, the writer keeps its own index of the next completion entry, which runs ahead of
 ``CQ_PROD`` by the entries still waiting for their B responses (three at most). The entry is written
 at that index, the ring is full when the index plus one equals ``CQ_CONS`` modulo ``CQ_SIZE``, and
 ``CQ_PROD`` advances at each entry's B response. The RTL does this as the model does. A test on
@@ -688,11 +697,17 @@ because a merged segment writes only its payload. Back-to-back 64-byte segments 
 slice use one lookup slot every four cycles, so they run without backpressure. A segment of n beats
 that does not merge costs n + 1 W beats (its MSDU and its completion), plus two or three for a
 rewrite when it ends an aggregate of two or more. The 256-beat ring absorbs that excess for about 256
-such segments in a row, after which such a stream is accepted at n beats in n + 1. MSDUs of one beat
-to a single slice are accepted at one in two cycles, because each takes a slot. A barrier stops
-the input until every queue is quiet.
+such segments in a row, after which such a stream is accepted at n beats in n + 1, and a stream of
+mixed lengths at the sum of n over the sum of n + 1. MSDUs of one beat to a single slice are
+accepted at one in two cycles, because each takes a slot. A barrier stops the input until every
+queue is quiet.
 
-The ``workload`` run measures acceptance, beats accepted over cycles, in thirteen phases. The first
+Streams with three or more one-beat lone MSDUs in a row between longer ones can fall short of that
+bound, with or without a split, and are not covered by it. One, one, one and two beats in turn,
+for example, read 50.0% against 55.6% at every ``BUF_BASE`` in one-off runs of the workload case
+with that mix. The queue's four completion entries then fill and its command ready drops.
+
+The ``workload`` run measures acceptance, beats accepted over cycles, in sixteen phases. The first
 three count from the first offer. Once the egress ring has filled, the input of the lone and PSH
 streams runs in bursts as the ring's credit returns, so these count between the last beats of two
 MSDUs from the phase's middle on that each end a burst (a stall follows and none precedes), where
@@ -700,8 +715,14 @@ the ring stands at the same point of its credit. The run fails when one of them 
 n + 1 cycles for each n-beat MSDU. A ``BUF_BASE`` of 0xF0 into a block costs most in bursts,
 because every copy of two or more beats to buffer offset 0 then starts with a single beat. At 0xE0 a
 three-beat copy is split into two beats and one, so its last burst is a single beat as well. The
-lone and PSH streams are measured at both, and a split costs them no W cycle. All figures are from
-run ``workload`` of ``make bench`` with ``FLUSH_DEPTH`` 4, on the RTL of commit a72454b.
+lone and PSH streams are measured at both, and a split costs them no W cycle.
+
+The last three phases mix one-beat lone MSDUs with split copies. The bench holds ``wready`` low
+until ``s_axis_tready`` has been low for 300 cycles, so that the egress ring starts full, and from
+200 cycles after ``wready`` rises it counts between two accepted beats that each end a burst of
+input at the same place in the turn of lengths, so that the window holds whole turns. The bound is
+a turn's beats over its beats plus MSDUs. All figures are from run ``workload`` of ``make bench``
+with ``FLUSH_DEPTH`` 4, on the RTL of commit 70c3817.
 
 .. list-table::
    :header-rows: 1
@@ -749,9 +770,18 @@ run ``workload`` of ``make bench`` with ``FLUSH_DEPTH`` 4, on the RTL of commit 
    * - lone frames of three beats with ``BUF_BASE`` 0xE0 into a block, split into 2 and 1 beats
      - ``lone3_last_two_accept_pct``
      - 75.0, against 75
+   * - lone frames of one and two beats in turn at 0xF0, each two-beat copy split into 1 and 1
+     - ``mix12_last_beat_accept_pct``
+     - 60.0, against 60
+   * - lone frames of one and three beats in turn at 0xE0, each three-beat copy split into 2 and 1
+     - ``mix13_last_two_accept_pct``
+     - 66.7, against 66.7
+   * - lone frames of one, one and two beats in turn at 0xF0
+     - ``mix112_last_beat_accept_pct``
+     - 57.1, against 57.1
 
-W is busy in every cycle of the lone and PSH windows, so their figures stand at the bound with no
-margin.
+W is busy in every cycle of the lone, PSH and mixed windows, so their figures stand at the bound
+with no margin.
 
 Latency
 -------
@@ -1152,9 +1182,10 @@ prints ``BENCH PASS`` last when it passes.
    * - ``workload``
      - merging 64-byte segments (``FIGURE stream_accept_pct``), then a full window of 1,024 minimum
        segments over more than 512 flows between ``FIGURE peak_start_ns`` and
-       ``FIGURE peak_end_ns``, the power window, then streams of lone frames of one to four beats
-       and of PSH segments with ``BUF_BASE`` on and off a 256-byte block, each held to n beats in
-       n + 1 (section Throughput)
+       ``FIGURE peak_end_ns``, the power window, then streams of lone frames of one to four beats,
+       of PSH segments with ``BUF_BASE`` on and off a 256-byte block, each held to n beats in
+       n + 1, and of one-beat lone frames between split copies, held to the sum of n over the sum
+       of n + 1 (section Throughput)
    * - ``latency``
      - every segment kind at both slot parities, with and without a flush ahead
        (``FIGURE latency_cycles``)

@@ -97,7 +97,7 @@ views are typical only, so every path through an SRAM is an estimate.
 | `rst_n` to the gated readies and valids | 888 ps with their output budget | +56.2 ps at worst (`m_axi_arvalid`), estimated parasitics | top tree 33 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| lone MSDUs of n beats to one slice | n in n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0 | bench run `workload`, commit a72454b |
+| lone MSDUs of n beats to one slice | n in n + 1, a mix at the sum of n over the sum of n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0; one- and two-beat MSDUs in turn 60.0% at 0xF0, one- and three-beat 66.7% at 0xE0, and one, one and two beats 57.1% at 0xF0; some mixes with three or more one-beat MSDUs in a row miss (open items) | bench run `workload`, commit 70c3817 |
 | SLVT share of cells | <= 28% | slice 3.1% after global route, top 4.6% after the tree | slice layout 4, top tree 34 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
@@ -186,8 +186,8 @@ only to its tree (top tree 34).
   top grid figures in the IR row are still those at the placed power.
 - The writer's B error register (`b_error_q`) now gates the early completion request of all four
   queues and starts the worst synthesized path into `aws_offset`. A copy beside each queue can be
-  made if the layout finds the net long. The lone and PSH streams of run `workload` stand exactly at
-  n in n + 1 with W busy in every cycle, so any cycle lost there fails the run.
+  made if the layout finds the net long. The lone, PSH and mixed streams of run `workload` stand
+  exactly at their bounds with W busy in every cycle, so any cycle lost there fails the run.
 - Run `workload`'s phase of lone three-beat MSDUs at `BUF_BASE` 0xE0 reads 75.0% on the RTL
   before commit a72454b too: with its committed case seed the writer's queue settles into a
   schedule that loses no cycle, and the miss (66.6%) showed only with other seeds, outside the
@@ -195,6 +195,24 @@ only to its tree (top tree 34).
   cycle that the slot takes the pending write is needed by no measured rate, since a completion
   fills that cycle in every stream, so only an assertion in the queue guards it, and sign-off's
   mutant runs switch assertions off. Merge writes at a block split are argued, not measured.
+- Some lone streams with three or more one-beat MSDUs in a row miss the bound of a mix (the sum of
+  n over the sum of n + 1), with or without a split. One-off runs of the workload case with other
+  mixes (not in the repository) read, on the RTL of commit 70c3817: one, one, one and two beats
+  50.0% against 55.6% at every `BUF_BASE` from 0x00 to 0xF0; one, one, one, one and two beats, and
+  two, one, one, one and one beat, 50.0% against 54.5%; one, one, one and four beats 58.3% against
+  63.6%; one, one, one and eighteen beats 80.8% against 84.0%. The first, fourth and fifth were
+  also run on the writer of commit f7b0bbd, which misses them too (50.0%, 58.3% and 77.8%). One,
+  one, one and three beats (60.0%) and one, one, one, two and two beats (58.3%) reach their bounds.
+  In the one traced the queue's four completion entries fill and its command ready drops. No bench
+  run measures such a stream.
+- The writer's mend for mixed streams (commit 70c3817) has two parts: the rest of a write goes
+  ahead of waiting completions, and a queue takes a command in the cycle its slot takes the
+  pending write. Phases 17 and 18 of run `workload` reach their bounds with either part alone, so
+  only phase 19 (one, one and two beats) needs both. The second part adds a path from the issue
+  stage's pick (`grant_next`) to each queue's registered command ready. Neither its timing nor the
+  top's cell count after the mend has been measured (no synthesis was run), and the mutant draw
+  has not been run on it. A completion can now wait behind every later burst of one write (up to
+  nine for a copy of 144 beats), and no bench check bounds that wait.
 - The top's mutant draw on commit 6393ff4 leaves seven survivors (runs/mutant_survivors.rst). Mutant
   109 is now caught by run `axi`. Mutant 103 is caught only by run `egress` of `make bench`, which
   sign-off's bench leaves out. Mutants 18, 91 and 96 are argued equivalent at the ports from monitor
