@@ -1215,6 +1215,87 @@ without macros, fill or taps.
      - 0
      - not run
      - not measured
+   * - slice layout 5
+     - gro_slice
+     - the committed flow from synthesis to the stream on the RTL of commit 612b44d, eight threads beside the top's runs (3 h 4 min); every figure as slice layout 4, final database after 16 SLVT swaps
+     - +0.6
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 (router)
+     - n/a
+   * - top placement 35
+     - gro_top
+     - the committed flow on the RTL of commit f7b0bbd with slice layout 5's tree views, six threads; led by the slice link's acknowledge of u_slice3 into the request of u_slice0 across the stack
+     - -28.9 / -58.9
+     - -797 / -7,955
+     - +32.9 (SS)
+     - n/a
+     - n/a
+     - 10,897
+   * - top tree 35
+     - gro_top
+     - the tree stage on placement 35; the register bank's write paths lead (208 endpoints to -92.2 ps)
+     - -92.2
+     - -12,387
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 11,258
+   * - top global route 16
+     - gro_top
+     - the global route stage on tree 35 with the slice's tree views, eight threads (2 h 11 min): 29 units after the first route, setup repair from -217.7 to -156.9 ps, no overflow after the second route
+     - -129.1
+     - -31,045
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 11,560
+   * - top route 8
+     - gro_top
+     - the detailed route on global route 16, ten threads beside other runs; pass 0 at 90% of the die after 1 h 8 min with 19,228 markers (33.1 GB) when the session closed, no part database
+     - not reached
+     - not reached
+     - not reached
+     - n/a
+     - 19,228 markers at 90% of pass 0
+     - n/a
+   * - top placement 37
+     - gro_top
+     - a trial on the RTL of commit 3c5ce44 with the register bank's host write registered a cycle before the loads (50,780 logic cells), not in the repository; its tree's setup repair started from -141.1 ps at a window data word, against -138.0 ps on tree 36
+     - -37.4 / -67.4
+     - -37 / -86
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top placement 36
+     - gro_top
+     - the committed flow on the RTL of commit 3c5ce44 (the writer's mend for mixed streams, 50,257 logic cells) with slice layout 5's final views, six threads
+     - -0.9 / -30.9
+     - -1 / -83
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 10,920
+   * - top tree 36
+     - gro_top
+     - the tree stage on placement 36; led by the slice link's answers into the bank's read data and u_slice3's commands into queue 3's follow flag
+     - -62.7
+     - -4,945
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 11,162
+   * - top global route 17
+     - gro_top
+     - the global route stage on tree 36 with the slice's final views, eight threads (31 min): no overflow after the first route, setup repair from -105.3 to -51.9 ps, hold repair back to -99.5 ps (the bank's address into its read data)
+     - -99.5
+     - -7,151
+     - +10.0 (FF)
+     - 0
+     - not run
+     - 11,469
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -1265,6 +1346,8 @@ The deciding runs have their own records:
   placements 26 to 29, trees 24 to 27*; top placement 30, tree 28 and global route probes 22 and 23 there too
 - slice layout 3 and sign-off 6, top placement 33 and tree 33: *Slice layout 3 and top placement 33*
 - slice layout 4 and sign-off 7, top placement 34, tree 34 and global route 15: *Slice layout 4 and top tree 34*
+- slice layout 5, top placements 35 to 37, trees 35 and 36, global routes 16 and 17 and top route 8:
+  *Slice layout 5, top global routes 16 and 17 and the first pass of top route 8*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
 placed databases of slice placement 8 and top placement 33, ``gro_slice.route.png`` by the rule

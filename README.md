@@ -92,20 +92,20 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +0.7 ps WNS | slice sign-off 7 (slice layout 4) |
 | hold at FF, slice | >= 0 | +2.8 ps | slice sign-off 7 |
-| core clock at SS, top | 888 ps, WNS >= 0 | on the RTL of commit 5b5ecc3 -71.2 ps after the tree (top tree 33), not yet laid out on the present RTL; earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33 |
+| core clock at SS, top | 888 ps, WNS >= 0 | on the RTL of commit 3c5ce44 -62.7 ps after the tree (top tree 36) and -99.5 ps after the global route stage's hold repair (top global route 17), not yet routed; on the RTL of commit 5b5ecc3 -71.2 ps after the tree (top tree 33); earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33, top tree 36 and global route 17 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
-| `rst_n` to the gated readies and valids | 888 ps with their output budget | +56.2 ps at worst (`m_axi_arvalid`), estimated parasitics | top tree 33 |
+| `rst_n` to the gated readies and valids | 888 ps with their output budget | +30.3 ps at worst (`m_axi_rready`) on the router's parasitics; not yet measured on a routed top | top global route 17 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
 | lone MSDUs of n beats to one slice | n in n + 1, a mix at the sum of n over the sum of n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0; one- and two-beat MSDUs in turn 60.0% at 0xF0, one- and three-beat 66.7% at 0xE0, and one, one and two beats 57.1% at 0xF0; some mixes with three or more one-beat MSDUs in a row miss (open items) | bench run `workload`, commit 70c3817 |
-| SLVT share of cells | <= 28% | slice 3.1% after global route, top 4.6% after the tree | slice layout 4, top tree 34 |
+| SLVT share of cells | <= 28% | slice 3.1% after global route, top 5.3% after the global route stage | slice layout 4, top global route 17 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 7 (`routing`), `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 34.1 mW over the workload's peak window, against its 0.5% share (pass, slice layout 4); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice sign-off 7; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,425 synthesized | slice sign-off 7 (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 50,293 logic cells synthesized on the present RTL; 49,861 for top placement 33; **over** | `make synth-top` on commit a72454b, top placement 33 on commit 5b5ecc3 (`scripts/cell_mix.py`) |
-| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commit a72454b (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered) | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976 and a72454b |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 50,257 logic cells synthesized on the present RTL; 49,861 for top placement 33; **over** | synthesis of top placement 36 on commit 3c5ce44, top placement 33 on commit 5b5ecc3 (`scripts/cell_mix.py`) |
+| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commits a72454b and 3c5ce44 (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered) | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976, a72454b and 3c5ce44 |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice sign-off 7, on slice layout 4 with the RTL and bench of commit 84e9fbe (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
@@ -168,22 +168,29 @@ segment's decision go ahead with two free command-queue entries, its WRITE and A
 slice's header-order FIFO 22 deep, so that one-beat lone MSDUs reach one in two cycles. Commit
 05a2a71 takes the core reset out of the parser's and the writer's port readies and valids, which
 the top's port gates already take, for the reset budget of `rst_n` to those ports (tree 33: +56.2 ps
-at worst, against -58.8 ps on tree 32). The slice is laid out on this RTL (slice layout 4, runs/layout4.rst), the top
-only to its tree (top tree 34).
+at worst, against -58.8 ps on tree 32). The slice is laid out on this RTL (slice layout 4, runs/layout4.rst, and again, figure
+for figure, slice layout 5). The top is laid out on the RTL of commit 3c5ce44 to its global route
+stage (top global route 17, runs/layout5.rst) and has no detailed route on it.
 
 ## Open items
 
 - Slice layout 4 meets the slew limit through a fanout bound of 50 in the flow's slew repair,
   so the slew repair of the route ECO is not needed. It stays in the tree as
   `eco/slice_slew_repair.patch`, outside the build and CI, and applies to commit 6393ff4.
-- The top's last layout is top tree 34, on the RTL of commit 5b5ecc3 with slice layout 4's views:
-  placement 34 read +16.6 ps with ideal clocks, tree 34 -58.7 ps at SS. It lacks the writer's
-  split-copy mend (commit a72454b). Its global route stage's first route ended with no overflow and
-  its setup repair took the route's -116.2 ps to -34.4 ps, but the stage stopped at the merge of
-  the hold parasitics on 23 clock buffers without loads (fixed in commit 84e9fbe), and was not
-  run again before this record. So the top has no global route, detailed route or final database. The top's power and IR drop over the
-  workload's peak window, its sign-off and `make handoff` therefore have not run on it, and the
-  top grid figures in the IR row are still those at the placed power.
+- The top's last layout is top global route 17, on the RTL of commit 3c5ce44, which holds every
+  mend of the faults above, with slice layout 5's final views (runs/layout5.rst): placement 36
+  read -0.9 ps with ideal clocks, tree 36 -62.7 ps at SS and the global route stage -99.5 ps after
+  its hold repair, with no overflow. The register bank's read path from its address copy to its
+  read data, `m_axi_awready` into the AW queue's clock gate and queue 0's completion head lead.
+  The only detailed route of this session (top route 8) ran on global route 16, of the RTL of
+  commit f7b0bbd without the mixed-stream mend (commit 70c3817), and stood at 90% of its first
+  pass with 19,228 markers when the session closed. So the top has no detailed route, route ECO,
+  final database or stream on any RTL that holds the mends, and its sign-off, power and IR drop
+  over the workload's peak window at each slice placement, the `rst_n` budget at sign-off and
+  `make handoff` have not run on it. The top grid figures in the IR row are still those at the
+  placed power. A build of the top from an empty folder, slice included, does not fit one working
+  session: the slice takes 1 h 35 min alone, the top's stages to the global route about 1 h 20 min,
+  and one pass of the top's detailed route more than an hour.
 - The writer's B error register (`b_error_q`) now gates the early completion request of all four
   queues and starts the worst synthesized path into `aws_offset`. A copy beside each queue can be
   made if the layout finds the net long. The lone, PSH and mixed streams of run `workload` stand
@@ -209,9 +216,11 @@ only to its tree (top tree 34).
   ahead of waiting completions, and a queue takes a command in the cycle its slot takes the
   pending write. Phases 17 and 18 of run `workload` reach their bounds with either part alone, so
   only phase 19 (one, one and two beats) needs both. The second part adds a path from the issue
-  stage's pick (`grant_next`) to each queue's registered command ready. Neither its timing nor the
-  top's cell count after the mend has been measured (no synthesis was run), and the mutant draw
-  has not been run on it. A completion can now wait behind every later burst of one write (up to
+  stage's pick (`grant_next`) to each queue's registered command ready. The top's logic is 50,257
+  cells after the mend (top placement 36). On tree 36, queue 3's command ready and follow flag are
+  among the worst endpoints (-54.5 and -61.9 ps, from `u_slice3`'s command outputs), and the
+  global route stage's setup repair left queue 3's `follow_ok` worst at -51.9 ps. The mutant draw
+  on commit 3c5ce44 catches 28 of 30 and 15 of 20, with the survivors already answered. A completion can now wait behind every later burst of one write (up to
   nine for a copy of 144 beats), and no bench check bounds that wait.
 - The top's mutant draw on commit 6393ff4 leaves seven survivors (runs/mutant_survivors.rst). Mutant
   109 is now caught by run `axi`. Mutant 103 is caught only by run `egress` of `make bench`, which
@@ -311,10 +320,8 @@ only to its tree (top tree 34).
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
-- The top's own logic is 50,293 cells against 42,000 (`make synth-top` on commit a72454b; 49,861 in
-  the synthesis of commit 5b5ecc3 for top placement 33; listed in `signoff/pending`). Top tree 33
-  is laid out on commit 5b5ecc3, without the writer queue's next-burst mend for copies split at a
-  256-byte block.
+- The top's own logic is 50,257 cells against 42,000 (synthesis of top placement 36 on commit
+  3c5ce44; 50,293 on commit a72454b; listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
   prerequisites of the slice's databases, so a change to it alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
