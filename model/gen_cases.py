@@ -75,6 +75,18 @@ def ones_sum(data):
     return gm.word_sum(data)
 
 
+def plain_sum(data):
+    """Integer sum of the big-endian 16-bit words of data, as a slice's running sums hold it."""
+    if len(data) % 2:
+        data = data + b"\x00"
+    return sum(int.from_bytes(data[i:i + 2], "big") for i in range(0, len(data), 2))
+
+
+def first_fold_carries(total):
+    """True when the first fold of a running word sum, low half plus high part, passes 0xFFFF."""
+    return (total & 0xFFFF) + (total >> 16) > 0xFFFF
+
+
 def tcp_segment(src, dst, sport, dport, seq, ack, flags, window, payload, options=b"",
                 bad_csum=False):
     doff = 5 + len(options) // 4
@@ -144,7 +156,7 @@ class Flow:
         return bytes(self.rng.getrandbits(8) for _ in range(length))
 
     def seg(self, pay, flags=ACK, seq=None, ack=None, window=None, ts=None, options=None,
-            bad_csum=False, ip_options=b"", ecn=0, frag=0, pad=0, advance=True):
+            bad_csum=False, ip_options=b"", ecn=0, frag=0, pad=0, advance=True, payload=None):
         seq = self.seq if seq is None else seq
         ack = self.ack if ack is None else ack
         window = self.window if window is None else window
@@ -153,7 +165,7 @@ class Flow:
             options = ts_option(self.tsval, 0x01020304) if ts else b""
             self.tsval = (self.tsval + 1) & 0xFFFFFFFF
         body = tcp_segment(self.src, self.dst, self.sport, self.dport, seq, ack, flags, window,
-                           self.payload(pay), options, bad_csum)
+                           self.payload(pay) if payload is None else payload, options, bad_csum)
         if self.v6:
             msdu = ipv6(self.src, self.dst, body, ecn=ecn)
         else:
@@ -161,6 +173,31 @@ class Flow:
         if advance:
             self.seq = (seq + pay) & 0xFFFFFFFF
         return msdu + self.payload(pad)
+
+    def carry_seg(self, pay, pay_carry, tcp_carry):
+        """A segment of pay bytes whose payload word sum carries, or does not, in its first fold,
+        by the choice of the first payload word. The TCP word sum's fold is fixed by the flow's
+        pseudo-header sum (fold_flow) and the payload's size, and it is checked on the built
+        segment, with the payload word sum."""
+        tcp_at = 8 + (40 if self.v6 else 20)
+        hdr = 32 if self.ts else 20
+        for _ in range(64):
+            base = bytearray(self.payload(pay))
+            w0 = int.from_bytes(base[0:2], "big")
+            pay0 = plain_sum(base)
+            for w in range(0x10000):
+                if first_fold_carries(pay0 - w0 + w) != pay_carry:
+                    continue
+                base[0:2] = w.to_bytes(2, "big")
+                saved = (self.seq, self.tsval)
+                msdu = self.seg(pay, payload=bytes(base))
+                body = msdu[tcp_at:]
+                if (first_fold_carries(plain_sum(body[hdr:])) == pay_carry
+                        and first_fold_carries(plain_sum(body)) == tcp_carry):
+                    return msdu
+                self.seq, self.tsval = saved
+                break
+        raise ValueError(f"no segment of {pay} bytes with payload carry {pay_carry} and TCP carry {tcp_carry}")
 
 
 class Case:
@@ -204,15 +241,19 @@ class Case:
         self.keys_used[(self.epoch, queue, hsh)] = key
         return True
 
-    def flow(self, slice_=None, set_=None, v6=False, ts=False, lidx=None):
+    def flow(self, slice_=None, set_=None, v6=False, ts=False, lidx=None, src=None):
+        given = src
         while True:
             if lidx is None:
                 li = self.rng.choice(V6_LOCALS if v6 else V4_LOCALS)
             else:
                 li = lidx
-            src = bytes(self.rng.getrandbits(8) for _ in range(16 if v6 else 4))
-            if not v6:
-                src = bytes([100 + self.rng.getrandbits(5)]) + src[1:]
+            if given is not None:
+                src = given
+            else:
+                src = bytes(self.rng.getrandbits(8) for _ in range(16 if v6 else 4))
+                if not v6:
+                    src = bytes([100 + self.rng.getrandbits(5)]) + src[1:]
             for _ in range(4096):
                 self.next_sport = 1024 + (self.next_sport + 7) % 60000
                 f = Flow(self, v6, li, src, self.next_sport, 443 if self.rng.random() < 0.7 else 8080,
@@ -225,6 +266,18 @@ class Case:
                 if self.claim(f.hash & 3, f.hash, key):
                     self.flows.append(f)
                     return f
+
+    def fold_flow(self, v6, ts, pay, fold):
+        """A flow whose segments of pay bytes have a pseudo-header sum of ~fold, so that their TCP
+        word sum folds to fold. The last word of the source address sets the sum."""
+        li = V6_LOCALS[0] if v6 else V4_LOCALS[0]
+        src = bytearray(self.rng.getrandbits(8) for _ in range(16 if v6 else 4))
+        if not v6:
+            src[0] = 100 + self.rng.getrandbits(5)
+        others = gm.oc_add(gm.oc_add(ones_sum(LOCAL[li][2]), 6), pay + (32 if ts else 20))
+        want = gm.oc_add(~fold & 0xFFFF, ~others & 0xFFFF)
+        src[-2:] = gm.oc_add(want, ~ones_sum(bytes(src[:-2])) & 0xFFFF).to_bytes(2, "big")
+        return self.flow(v6=v6, ts=ts, lidx=li, src=bytes(src))
 
     # sending
 
@@ -688,6 +741,22 @@ def case_merge():
         for _ in range(23):
             c.send(a.seg(16), steady=True)
             c.send(b.seg(16), steady=True)
+    # The first fold of a slice's running word sum carries into bit 16: in the payload sum that
+    # the merged checksum takes, in the TCP sum that the checksum check reads (a flow whose TCP
+    # sums fold to 0x20), and in both, in the middle of merges, over IPv4 and over IPv6 with
+    # timestamps
+    for v6 in (False, True):
+        f = c.flow(v6=v6, ts=v6)
+        c.send(f.carry_seg(1200, pay_carry=False, tcp_carry=False))
+        c.send(f.carry_seg(1200, pay_carry=True, tcp_carry=False))
+        c.send(f.carry_seg(1200, pay_carry=False, tcp_carry=False))
+        c.send(f.seg(1200, flags=ACK | PSH))
+        f = c.fold_flow(v6, v6, 1200, 0x20)
+        c.send(f.carry_seg(1200, pay_carry=False, tcp_carry=True))
+        c.send(f.carry_seg(1200, pay_carry=False, tcp_carry=True))
+        c.send(f.carry_seg(1200, pay_carry=True, tcp_carry=True))
+        c.send(f.carry_seg(1200, pay_carry=False, tcp_carry=True))
+        c.send(f.seg(1200, flags=ACK | PSH))
     # congestion experienced in the IPv6 traffic class
     f = c.flow(v6=True)
     c.send(f.seg(100))
