@@ -1194,7 +1194,10 @@ prints ``BENCH PASS`` last when it passes.
        in one set, a new flow in a full set evicting the way not merged last, the 64 KB limit in
        slices 0 and 3, age timer, window, ECN (IPv4 and IPv6) and TCP option cases. Merging
        64-byte segments of one flow, and of two flows of one set in turn, must be taken in slices 1
-       to 3 with ``s_axis_tready`` never low.
+       to 3 with ``s_axis_tready`` never low. Segments of 1,200 bytes in four merging flows, IPv4
+       and IPv6 with timestamps, have a payload word sum, a TCP word sum or both whose first fold
+       (low 16 bits plus the rest) carries past 16 bits; the TCP sums of two of the flows fold to
+       0x20 through their source addresses.
    * - ``evict``
      - eviction burst with ``awready`` and ``wready`` held low and a full command queue
    * - ``malformed``
@@ -1233,7 +1236,8 @@ prints ``BENCH PASS`` last when it passes.
        ``presetn``, at 32 phases of ``pclk``, and must read ``ID`` with no error. A write during
        ``rst_n`` must end with ``apb_pslverr`` after the hold of four cycles, and writes that start
        one to eight ``pclk`` cycles before the release must either do that with no effect or complete
-       and take effect, both outcomes being seen.
+       and take effect, both outcomes being seen. After ``rst_n`` mid-MSDU, and after both resets
+       in mid-traffic, ``BIST_STATUS`` and each slice's BIST fields in ``SSTATUS`` read 0.
    * - ``random``, seeds 1 and 2
      - mixed random traffic scored against the reference model, with the free ring of seed 2 at
        an address with bit 39 set
@@ -1254,7 +1258,11 @@ checks bad inputs that must fail: ``BUF_BASE_LO`` written during traffic, and tw
 picker that take the present round-robin pointer instead of the next one.
 
 In ``make bench`` with ``FLUSH_DEPTH`` 4 all thirteen runs pass. The bench check of ``signoff`` runs the
-first twelve, without the monitors bound inside the design. The measured figures are given in
+first twelve, without the monitors bound inside the design. ``make bench-x`` runs all thirteen
+again on a build that gives every explicit X of the RTL and the macro models a value when the
+run starts, all ones and then random: a macro's read data is unknown after a cycle without
+``ce``, and no output may depend on it. Builds that read those unknowns as zeros, as the plain
+bench and the bench of ``signoff`` do, cannot show such a dependence. The measured figures are given in
 sections Throughput and Latency.
 
 Sign-off is the ``signoff`` command at each level, with the limits of ``signoff/gro_slice.limits.toml``

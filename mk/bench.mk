@@ -8,7 +8,7 @@ BENCH_RUNS := test=workload test=latency test=merge test=evict test=malformed te
 	test=axi test=bist test=apb_reset test=core_reset test=random,seed=1 test=random,seed=2 \
 	test=egress
 
-.PHONY: cases bench bench-build bench-cases
+.PHONY: cases bench bench-build bench-cases bench-x bench-x-build bench-x-ones bench-x-random
 
 cases:
 	python3 model/gen_cases.py --out tests/cases
@@ -28,13 +28,14 @@ $(BENCH_DIR)/obj/Vgro_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_DIR)/kit_cells.sv
 bench-build: $(BENCH_DIR)/obj/Vgro_tb
 
 # each run passes when its last line before the simulator's own report is BENCH PASS
-bench: $(BENCH_DIR)/obj/Vgro_tb
-	@failed=0; total_start=$$(date +%s.%N); \
+# $(call bench_runs,binary,log folder,extra plusargs)
+define bench_runs
+	@mkdir -p $(2); failed=0; total_start=$$(date +%s.%N); \
 	for run in $(BENCH_RUNS); do \
 		args=$$(echo $$run | sed 's/^/+/; s/,/ +/g'); \
-		log=$(BENCH_DIR)/$$(echo $$run | tr '=,' '_-').log; \
+		log=$(2)/$$(echo $$run | tr '=,' '_-').log; \
 		start=$$(date +%s.%N); \
-		$(BENCH_DIR)/obj/Vgro_tb $$args +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+		$(1) $$args +period_ns=$(BENCH_PERIOD) $(3) > $$log 2>&1; \
 		code=$$?; \
 		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 		last=$$(grep -v '^- \|^FIGURE ' $$log | grep -v '^\s*$$' | tail -1); \
@@ -45,6 +46,29 @@ bench: $(BENCH_DIR)/obj/Vgro_tb
 	done; \
 	printf 'total %.2f s, %d failed\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc) $$failed; \
 	[ $$failed -eq 0 ]
+endef
+
+bench: $(BENCH_DIR)/obj/Vgro_tb
+	$(call bench_runs,$(BENCH_DIR)/obj/Vgro_tb,$(BENCH_DIR))
+
+# The same bench and runs, with every explicit X of the RTL and of the macro models given its value
+# when the run starts (--x-assign unique): all ones, then random from seed 1. A macro's read port
+# is unknown after a cycle without ce, and the design's outputs must not depend on what it holds.
+# Variables that start without a reset keep Verilator's usual zero start (--x-initial fast).
+$(BENCH_DIR)/xobj/Vgro_tb: $(BENCH_RTL) $(BENCH_TB) $(BENCH_DIR)/kit_cells.sv
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --x-assign unique --x-initial fast \
+		--top-module gro_tb --Mdir $(BENCH_DIR)/xobj -o Vgro_tb $(BENCH_RTL) $(BENCH_DIR)/kit_cells.sv \
+		$(BENCH_TB) > $(BENCH_DIR)/xbuild.log 2>&1 || (tail -40 $(BENCH_DIR)/xbuild.log; false)
+
+bench-x-build: $(BENCH_DIR)/xobj/Vgro_tb
+
+bench-x: bench-x-ones bench-x-random
+
+bench-x-ones: $(BENCH_DIR)/xobj/Vgro_tb
+	$(call bench_runs,$(BENCH_DIR)/xobj/Vgro_tb,$(BENCH_DIR)/x_ones,+verilator+rand+reset+1)
+
+bench-x-random: $(BENCH_DIR)/xobj/Vgro_tb
+	$(call bench_runs,$(BENCH_DIR)/xobj/Vgro_tb,$(BENCH_DIR)/x_random,+verilator+rand+reset+2 +verilator+seed+1)
 
 # bad inputs for the bench's own checks, each of which must fail its run: BUF_BASE written during
 # traffic, and two mutants of the egress bank picker (built under $(BUILD), about 6 minutes each)

@@ -627,6 +627,15 @@ module gro_tb;
     u_mac.aborted = 0;
   endtask
 
+  // After rst_n every BIST status field reads its reset value of 0, whatever the macros' read
+  // ports still hold from the traffic before the reset.
+  task automatic bist_status_after_reset(input string when);
+    read_expect(R_BIST_STATUS, 32'h1FFF_F007, 32'h0, {"BIST_STATUS after rst_n ", when});
+    for (int k = 0; k < 4; k++)
+      read_expect(R_SLICE + 12'(256 * k) + 12'h4, 32'h3F, 32'h0,
+                  $sformatf("slice %0d SSTATUS BIST fields after rst_n %s", k, when));
+  endtask
+
   // A fresh host after rst_n, because the design forgot every register, ring and buffer.
   task automatic host_restart(input int next_epoch);
     u_axi.clear_all();
@@ -1755,6 +1764,7 @@ module gro_tb;
     u_apb.try_read(R_ID, 1'b1, value, slverr, done);
     if (!done || slverr || value != ID_VALUE)
       fail($sformatf("first access right after rst_n: done %0d pslverr %0d data 0x%08x", done, slverr, value));
+    bist_status_after_reset("in the middle of an MSDU");
     setup();
     send_phase(2);
     wait_phase(2, 40000);
@@ -1827,6 +1837,7 @@ module gro_tb;
         core_reset_pulse(32, 1);
       end
     join
+    bist_status_after_reset("and presetn in mid-traffic");
     host_restart(3);
     send_phase(4);
     wait_phase(4, 40000);

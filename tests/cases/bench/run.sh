@@ -31,10 +31,16 @@ expect_failure buf_base_in_traffic $build/bench/obj/Vgro_tb "written while not i
   +test=random +seed=1 +buf_base_in_traffic
 
 # Mutants of the egress bank picker, run with the RTL's own assertions off (as sign-off's mutants
-# are), so that the bench's egress pick monitor must catch them
+# are), so that the bench's egress pick monitor must catch them. With kind=x a mutant is built as
+# make bench-x builds the bench, with the RTL's explicit X given values at run time.
 mutant() {
   local name=$1 file=$2 edit=$3 message=$4
   shift 4
+  local target=bench-build obj=obj
+  if [ "${kind:-}" = x ]; then
+    target=bench-x-build
+    obj=xobj
+  fi
   local copy=$work/$name/$(basename $file)
   mkdir -p $work/$name
   sed "$edit" $file > $copy
@@ -44,12 +50,12 @@ mutant() {
     return
   fi
   local sources="rtl/gro_pkg.sv $(ls rtl/*.sv | grep -v "^rtl/gro_pkg.sv$\|^$file$" | sort | tr '\n' ' ')$copy $(ls rtl/models/*.sv | sort | tr '\n' ' ')"
-  if ! make --no-print-directory bench-build BUILD=$work/$name BENCH_RTL="$sources" > $work/$name/build.log 2>&1; then
+  if ! make --no-print-directory $target BUILD=$work/$name BENCH_RTL="$sources" > $work/$name/build.log 2>&1; then
     echo "$name: MISSED (no build, see $work/$name/build.log)"
     failed=$((failed + 1))
     return
   fi
-  expect_failure $name $work/$name/bench/obj/Vgro_tb "$message" "$@"
+  expect_failure $name $work/$name/bench/$obj/Vgro_tb "$message" "$@"
 }
 
 # the pick among full skid buffers takes the present round-robin pointer instead of the next one
@@ -65,5 +71,19 @@ mutant pick_present_pointer rtl/gro_writer_egress.sv 's/\.first(write_rr_next)/.
 mutant window_select_in_access rtl/gro_regs_bank.sv \
   's/^      window_sel <= value\[4:0\];$/      window_sel <= value[4:0];\n    end else if (state == ACCESS) begin\n      window_sel <= {~window_sel[4], window_sel[3:0]};/' \
   "window select:" +test=bist +verilator+noassert
+
+# The slice's first fold of a running word sum keeps bit 16 of its own input, so that the checksum
+# check and the merged checksum are one off whenever that fold carries, as in run merge's
+# segments built for it
+mutant fold_keeps_bit16 rtl/gro_slice_pipe.sv \
+  "s/partial = {1'b0, value\[15:0\]} + 17/partial = {1'b0, value[16:0]} + 17/" \
+  "does not verify" +test=merge +verilator+noassert
+
+# The BIST engine's check leaves reset valid, so that what a macro's read port holds through the
+# reset counts as a failed read. The macro models leave that port unknown, which the plain build
+# reads as zeros, so only the build of make bench-x, here with all ones, can show it.
+kind=x mutant check_valid_out_of_reset rtl/gro_mbist.sv \
+  "s/^      error_valid <= 1'b0;\$/      error_valid <= 1'b1;/" \
+  "after rst_n" +test=core_reset +verilator+noassert +verilator+rand+reset+1
 
 [ $failed -eq 0 ]
