@@ -432,6 +432,47 @@ at a time):
      - 32.1 s
      - 28.3 s
 
+Faults outside the draw
+-----------------------
+
+Two one-line faults of the RTL passed every run of the bench and every step of ``make test`` on
+commit 787334a. Each now fails a check. Each was applied to a scratch copy of ``rtl/``, built with
+Verilator 5.046 (``--binary --timing``, four build threads) and run from the repository root with
+``+period_ns=0.888``; ``make bench-cases`` applies both again with ``sed`` and runs them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - fault
+     - why the bench passed it
+     - the check that now fails it
+   * - ``gro_slice_pipe``, ``fold``: ``value[16:0]`` in place of ``value[15:0]``, so that the fold
+       adds bit 16 of its input twice
+     - The result is one off only when bit 16 of the input is set, which needs a running word
+       sum whose low half plus high part passes 0xFFFF. For a good segment's TCP sum that needs a
+       pseudo-header sum whose complement is below the sum's high part (a few hundred for 1,200
+       bytes). For one drawn payload of 1,200 bytes, 286 of the 65,536 values of its first word
+       made the payload sum carry. No segment of the cases reached either.
+     - Run ``merge`` (commit 94864ec), with segments built to carry in the payload sum, the TCP
+       sum or both. The whole fault: 45 errors, the first ``TCP checksum 0x46b5 does not verify``
+       and ``model 0x46b6``. The fold in the checksum check alone: 43 errors, a good segment taken
+       alone (``cause 0 is not legal``). The fold of the payload sum alone: 12 errors, the merged
+       checksum one off.
+   * - ``gro_mbist``: ``error_valid`` reset to 1 in place of 0
+     - In the first cycle after reset the engine takes what the macro's read port held through
+       the reset as a failed read. The macro models give that port X after a cycle without
+       ``ce``, which the bench's Verilator build reads as zeros, so no fail bit is set. The plain
+       build passed all thirteen runs with the fault, ``core_reset``'s new status reads included.
+     - Run ``core_reset``, which now reads ``BIST_STATUS`` and each slice's ``SSTATUS`` after
+       ``rst_n``, in the build of ``make bench-x``. With the X values all ones and random from
+       seed 7: 10 errors, the first ``BIST_STATUS`` reading 0x04921004 (the fail bits of
+       egress bank 0 and of each slice's ``u_key0``) where 0 is expected.
+
+Sign-off's own bench and mutant check still cannot show the second fault, since its Verilator
+build reads the macro models' X as zeros as ``make bench`` does. On the design as it stands, the
+thirteen runs of ``make bench-x`` pass with the X values all ones and with random ones.
+
 Not run
 -------
 

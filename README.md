@@ -55,7 +55,7 @@ The project needs these installed tools, and uses them where they lie:
     make test
 
 `make test` (also `make ci`, which `.ci/run` calls) runs sign-off's function checks (`lock`,
-`design`, `bench`, `coverage`, `mutants`) at both levels, synthesizes and places `gro_slice` through global and
+`design`, `bench`, `coverage`, `mutants`) at both levels, runs `make bench-x`, synthesizes and places `gro_slice` through global and
 detailed placement with its constraint, macro and supply checks in both modes, holds the placed
 slice to the floorplan and scan targets, and runs `signoff run --early` on both levels. It prints
 one line for each step and a closing count, and fails when a step fails. It takes about 25 minutes
@@ -66,7 +66,8 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its thirteen runs (sign-off's bench takes the first twelve; `test=egress` needs the monitors that `tb/gro_tb_inside.sv` binds inside the design) |
-| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic, two mutants of the egress bank picker and a window select that changes during a window access, built under `BUILD` (about 30 minutes) |
+| `make bench-x` | builds the testbench again with every explicit X of the RTL and the macro models given its value when a run starts (Verilator `--x-assign unique`), and runs the thirteen runs with those values all ones and then random from seed 1; a macro's read port is unknown after a cycle without `ce`, and no output may depend on it (part of `make test`) |
+| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic, two mutants of the egress bank picker, a window select that changes during a window access, a checksum fold that keeps bit 16 of its input (run `merge`) and a BIST read check that leaves reset valid (run `core_reset` in the build of `make bench-x`), built under `BUILD` (about 50 minutes) |
 | `make cases` | regenerates the directed cases in `tests/cases` from the reference model |
 | `make model` | runs both Murphi models with rumur (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid and placement of a level |
@@ -222,6 +223,13 @@ stage (top global route 17, runs/layout5.rst) and has no detailed route on it.
   global route stage's setup repair left queue 3's `follow_ok` worst at -51.9 ps. The mutant draw
   on commit 3c5ce44 catches 28 of 30 and 15 of 20, with the survivors already answered. A completion can now wait behind every later burst of one write (up to
   nine for a copy of 144 beats), and no bench check bounds that wait.
+- A BIST read check that leaves reset valid (`error_valid` reset to 1 in `gro_mbist`) passes
+  sign-off's bench and would survive its mutant check. After `rst_n` it counts what a macro's read
+  port holds through the reset as a failed read. The macro models leave that port unknown after a
+  cycle without `ce`, and the Verilator build of sign-off's bench, like `make bench`, reads that
+  as zeros, so no fail bit appears. Only `make bench-x` (in `make test`), whose build gives those
+  unknowns values at run time, shows it, through run `core_reset`'s reads of every BIST status
+  after `rst_n` (runs/mutant_survivors.rst, section Faults outside the draw).
 - The top's mutant draw on commit 6393ff4 leaves seven survivors (runs/mutant_survivors.rst). Mutant
   109 is now caught by run `axi`. Mutant 103 is caught only by run `egress` of `make bench`, which
   sign-off's bench leaves out. Mutants 18, 91 and 96 are argued equivalent at the ports from monitor
