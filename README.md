@@ -58,8 +58,8 @@ The project needs these installed tools, and uses them where they lie:
 `design`, `bench`, `coverage`, `mutants`) at both levels, runs `make bench-x`, synthesizes and places `gro_slice` through global and
 detailed placement with its constraint, macro and supply checks in both modes, holds the placed
 slice to the floorplan and scan targets, and runs `signoff run --early` on both levels. It prints
-one line for each step and a closing count, and fails when a step fails. It takes about 25 minutes
-on 8 threads.
+one line for each step and a closing count, and fails when a step fails. On a clean clone of
+commit c23443b it took 49 minutes with 8 sign-off jobs, beside other runs, 13 of them in `make bench-x`.
 
 Other targets:
 
@@ -67,7 +67,7 @@ Other targets:
 |---|---|
 | `make bench` | builds the testbench with Verilator and runs its thirteen runs (sign-off's bench takes the first twelve; `test=egress` needs the monitors that `tb/gro_tb_inside.sv` binds inside the design) |
 | `make bench-x` | builds the testbench again with every explicit X of the RTL and the macro models given its value when a run starts (Verilator `--x-assign unique`), and runs the thirteen runs with those values all ones and then random from seed 1; a macro's read port is unknown after a cycle without `ce`, and no output may depend on it (part of `make test`) |
-| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic, two mutants of the egress bank picker, a window select that changes during a window access, a checksum fold that keeps bit 16 of its input (run `merge`) and a BIST read check that leaves reset valid (run `core_reset` in the build of `make bench-x`), built under `BUILD` (about 50 minutes) |
+| `make bench-cases` | feeds the bench's own checks bad inputs, which must fail: `BUF_BASE` written during traffic, two mutants of the egress bank picker, a window select that changes during a window access, a checksum fold that keeps bit 16 of its input (run `merge`) and a BIST read check that leaves reset valid (run `core_reset` in the build of `make bench-x`), built under `BUILD` (about an hour; all six failed as expected on commit c9392c8) |
 | `make cases` | regenerates the directed cases in `tests/cases` from the reference model |
 | `make model` | runs both Murphi models with rumur (outside CI) |
 | `make place-slice`, `make place-top` | synthesis, floorplan, grid and placement of a level |
@@ -106,7 +106,7 @@ views are typical only, so every path through an SRAM is an estimate.
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 34.1 mW over the workload's peak window, against its 0.5% share (pass, slice layout 4); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice sign-off 7; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,425 synthesized | slice sign-off 7 (`size`) |
 | top's own cells | <= 42,000 (1.5 x 28,000) | 50,257 logic cells synthesized on the present RTL; 49,861 for top placement 33; **over** | synthesis of top placement 36 on commit 3c5ce44, top placement 33 on commit 5b5ecc3 (`scripts/cell_mix.py`) |
-| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commits a72454b and 3c5ce44 (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered) | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976, a72454b and 3c5ce44 |
+| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commits a72454b, 3c5ce44 and c23443b (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered); slice 27 of 30 and 17 of 20 on commit c23443b | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976, a72454b and 3c5ce44, and at both levels in `make test` on a clean clone of commit c23443b |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice sign-off 7, on slice layout 4 with the RTL and bench of commit 84e9fbe (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
@@ -223,13 +223,14 @@ stage (top global route 17, runs/layout5.rst) and has no detailed route on it.
   global route stage's setup repair left queue 3's `follow_ok` worst at -51.9 ps. The mutant draw
   on commit 3c5ce44 catches 28 of 30 and 15 of 20, with the survivors already answered. A completion can now wait behind every later burst of one write (up to
   nine for a copy of 144 beats), and no bench check bounds that wait.
-- A BIST read check that leaves reset valid (`error_valid` reset to 1 in `gro_mbist`) passes
-  sign-off's bench and would survive its mutant check. After `rst_n` it counts what a macro's read
-  port holds through the reset as a failed read. The macro models leave that port unknown after a
-  cycle without `ce`, and the Verilator build of sign-off's bench, like `make bench`, reads that
-  as zeros, so no fail bit appears. Only `make bench-x` (in `make test`), whose build gives those
-  unknowns values at run time, shows it, through run `core_reset`'s reads of every BIST status
-  after `rst_n` (runs/mutant_survivors.rst, section Faults outside the draw).
+- A BIST read check that leaves reset valid (`error_valid` reset to 1 in `gro_mbist`) passes all
+  thirteen runs of `make bench`. After `rst_n` it counts what a macro's read port holds through
+  the reset as a failed read. The macro models leave that port unknown after a cycle without
+  `ce`, and a Verilator build with the options of sign-off's bench (`--binary --timing`) reads
+  that as zeros, so no fail bit appears, and sign-off's bench and mutant check cannot show it.
+  `make bench-x` (in `make test`), whose build gives those unknowns values at run time, shows it
+  through run `core_reset`'s reads of every BIST status after `rst_n` (runs/mutant_survivors.rst,
+  section Faults outside the draw).
 - The top's mutant draw on commit 6393ff4 leaves seven survivors (runs/mutant_survivors.rst). Mutant
   109 is now caught by run `axi`. Mutant 103 is caught only by run `egress` of `make bench`, which
   sign-off's bench leaves out. Mutants 18, 91 and 96 are argued equivalent at the ports from monitor
