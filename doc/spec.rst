@@ -653,7 +653,7 @@ Copies are split into bursts at 256-byte address blocks, and a split costs no W 
 ``BUF_BASE`` stands in its block. Only a write's first burst can start inside a block, and when it
 is a single beat the rest of the write is presented in its grant cycle.
 
-Rewrites and completion entries wait in a completion queue of four entries for each slice and
+Rewrites and completion entries wait in a completion queue of five entries for each slice and
 leave in command order. A rewrite is issued once every data write of its aggregate has its B response. A completion
 entry is issued once every data write of its aggregate or MSDU has its B response and, when there is
 a rewrite, once the rewrite's own B response has arrived. AXI does not order writes to different
@@ -702,12 +702,7 @@ mixed lengths at the sum of n over the sum of n + 1. MSDUs of one beat to a sing
 accepted at one in two cycles, because each takes a slot. A barrier stops the input until every
 queue is quiet.
 
-Streams with three or more one-beat lone MSDUs in a row between longer ones can fall short of that
-bound, with or without a split, and are not covered by it. One, one, one and two beats in turn,
-for example, read 50.0% against 55.6% at every ``BUF_BASE`` in one-off runs of the workload case
-with that mix. The queue's four completion entries then fill and its command ready drops.
-
-The ``workload`` run measures acceptance, beats accepted over cycles, in sixteen phases. The first
+The ``workload`` run measures acceptance, beats accepted over cycles, in seventeen phases. The first
 three count from the first offer. Once the egress ring has filled, the input of the lone and PSH
 streams runs in bursts as the ring's credit returns, so these count between the last beats of two
 MSDUs from the phase's middle on that each end a burst (a stall follows and none precedes), where
@@ -717,8 +712,10 @@ because every copy of two or more beats to buffer offset 0 then starts with a si
 three-beat copy is split into two beats and one, so its last burst is a single beat as well. The
 lone and PSH streams are measured at both, and a split costs them no W cycle.
 
-The last three phases mix one-beat lone MSDUs with split copies. The bench holds ``wready`` low
-until ``s_axis_tready`` has been low for 300 cycles, so that the egress ring starts full, and from
+The last four phases mix one-beat lone MSDUs with longer ones: with split copies in the first
+three, and three in a row with a two-beat copy that is not split in the last. The bench holds
+``wready`` low until ``s_axis_tready`` has been low for 300 cycles, so that the egress ring starts
+full, and from
 200 cycles after ``wready`` rises it counts between two accepted beats that each end a burst of
 input at the same place in the turn of lengths, so that the window holds whole turns. The bound is
 a turn's beats over its beats plus MSDUs. All figures are from run ``workload`` of ``make bench``
@@ -779,6 +776,9 @@ with ``FLUSH_DEPTH`` 4, on the RTL of commit 70c3817.
    * - lone frames of one, one and two beats in turn at 0xF0
      - ``mix112_last_beat_accept_pct``
      - 57.1, against 57.1
+   * - lone frames of one, one, one and two beats in turn, ``BUF_BASE`` on a 256-byte block
+     - ``mix1112_aligned_accept_pct``
+     - 55.6, against 55.6
 
 W is busy in every cycle of the lone, PSH and mixed windows, so their figures stand at the bound
 with no margin.

@@ -543,8 +543,9 @@ def case_workload():
     for _ in range(LONE_FRAMES):
         c.send(raw_frame(c, c.rng.randrange(33, 49)))
     # one-beat frames between split copies: one and two beats in turn at 0xF0, one and three at
-    # 0xE0, then one, one and two at 0xF0
-    for phase, turn in ((17, (1, 2)), (18, (1, 3)), (19, (1, 1, 2))):
+    # 0xE0, then one, one and two at 0xF0; then three one-beat frames in a row and a two-beat
+    # frame with BUF_BASE on a 256-byte block
+    for phase, turn in ((17, (1, 2)), (18, (1, 3)), (19, (1, 1, 2)), (20, (1, 1, 1, 2))):
         c.phase = phase
         for i in range(LONE_FRAMES):
             beats = turn[i % len(turn)]

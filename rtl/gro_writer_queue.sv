@@ -1,7 +1,7 @@
 module gro_writer_queue
   import gro_pkg::*;
 #(
-  parameter int CQ_DEPTH = 4
+  parameter int CQ_DEPTH = 5
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -737,9 +737,8 @@ module gro_writer_queue
 
   // head_near marks a head that waits for one more B response alone, and the head is requested
   // in the cycle that response is counted, a cycle ahead of head_ok. One-beat lone MSDUs need
-  // this, since their completions must leave five cycles after their data bursts for four
-  // completion entries to keep the stream at one MSDU in two cycles. An error response keeps the
-  // request low.
+  // this, since a completion must leave soon enough after its data burst for the queue's entries
+  // to keep the stream at one MSDU in two cycles. An error response keeps the request low.
   logic head_near;
 
   always_ff @(posedge clk) begin

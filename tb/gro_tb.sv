@@ -903,14 +903,16 @@ module gro_tb;
     move_buf_base(params[P_LAST_TWO_BASE_LO], params[P_LAST_TWO_BASE_HI]);
     measure_accept(16, 3, "lone3_last_two_accept_pct");
     // one-beat frames between split copies: one and two beats at 0xF0, one and three at 0xE0, and
-    // one, one and two at 0xF0
+    // one, one and two at 0xF0; then one, one, one and two with BUF_BASE on a 256-byte block
     move_buf_base(params[P_LAST_BEAT_BASE_LO], params[P_LAST_BEAT_BASE_HI]);
     measure_mix(17, "mix12_last_beat_accept_pct");
     move_buf_base(params[P_LAST_TWO_BASE_LO], params[P_LAST_TWO_BASE_HI]);
     measure_mix(18, "mix13_last_two_accept_pct");
     move_buf_base(params[P_LAST_BEAT_BASE_LO], params[P_LAST_BEAT_BASE_HI]);
     measure_mix(19, "mix112_last_beat_accept_pct");
-    end_checks(19);
+    move_buf_base(params[P_ALIGNED_BASE_LO], params[P_ALIGNED_BASE_HI]);
+    measure_mix(20, "mix1112_aligned_accept_pct");
+    end_checks(20);
   endtask
 
   task automatic run_latency();
