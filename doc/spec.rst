@@ -719,7 +719,7 @@ full, and from
 200 cycles after ``wready`` rises it counts between two accepted beats that each end a burst of
 input at the same place in the turn of lengths, so that the window holds whole turns. The bound is
 a turn's beats over its beats plus MSDUs. All figures are from run ``workload`` of ``make bench``
-with ``FLUSH_DEPTH`` 4, on the RTL of commit 70c3817.
+with ``FLUSH_DEPTH`` 4, on the RTL of commit 17d53ff.
 
 .. list-table::
    :header-rows: 1

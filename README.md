@@ -98,7 +98,7 @@ views are typical only, so every path through an SRAM is an estimate.
 | `rst_n` to the gated readies and valids | 888 ps with their output budget | +30.3 ps at worst (`m_axi_rready`) on the router's parasitics; not yet measured on a routed top | top global route 17 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
 | back-to-back 64-byte segments to one slice | no backpressure | 100.0% accepted | bench run `workload` |
-| lone MSDUs of n beats to one slice | n in n + 1, a mix at the sum of n over the sum of n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0; one- and two-beat MSDUs in turn 60.0% at 0xF0, one- and three-beat 66.7% at 0xE0, and one, one and two beats 57.1% at 0xF0; some mixes with three or more one-beat MSDUs in a row miss (open items) | bench run `workload`, commit 70c3817 |
+| lone MSDUs of n beats to one slice | n in n + 1, a mix at the sum of n over the sum of n + 1 | 50.0%, 66.7%, 75.0% and 80.0% for one to four beats; four-beat PSH copies 80.0% with `BUF_BASE` on a 256-byte block, at 0xD0 and at 0xF0 into one, lone four-beat and two-beat MSDUs 80.0% and 66.7% at 0xF0, and lone three-beat MSDUs 75.0% at 0xE0; one- and two-beat MSDUs in turn 60.0% at 0xF0, one- and three-beat 66.7% at 0xE0, one, one and two beats 57.1% at 0xF0, and one, one, one and two beats 55.6% with `BUF_BASE` on a 256-byte block | bench run `workload`, commit 17d53ff |
 | SLVT share of cells | <= 28% | slice 3.1% after global route, top 5.3% after the global route stage | slice layout 4, top global route 17 |
 | slice outline | about 1.5 tall to wide, 54% | 1.50; 54.8% placed | slice placement 8 (`make ci-flow`) |
 | channels between slices | <= 12 um | 11.856 um | top placement 17 (floorplan log) |
@@ -169,7 +169,9 @@ segment's decision go ahead with two free command-queue entries, its WRITE and A
 slice's header-order FIFO 22 deep, so that one-beat lone MSDUs reach one in two cycles. Commit
 05a2a71 takes the core reset out of the parser's and the writer's port readies and valids, which
 the top's port gates already take, for the reset budget of `rst_n` to those ports (tree 33: +56.2 ps
-at worst, against -58.8 ps on tree 32). The slice is laid out on this RTL (slice layout 4, runs/layout4.rst, and again, figure
+at worst, against -58.8 ps on tree 32). Commit 17d53ff gives each writer queue five completion
+entries, so that runs of one-beat lone MSDUs keep the bound of a mix; the top's logic is 52,042
+cells after it (synthesis). The slice is laid out on this RTL (slice layout 4, runs/layout4.rst, and again, figure
 for figure, slice layout 5). The top is laid out on the RTL of commit 3c5ce44 to its global route
 stage (top global route 17, runs/layout5.rst) and has no detailed route on it.
 
@@ -203,16 +205,6 @@ stage (top global route 17, runs/layout5.rst) and has no detailed route on it.
   cycle that the slot takes the pending write is needed by no measured rate, since a completion
   fills that cycle in every stream, so only an assertion in the queue guards it, and sign-off's
   mutant runs switch assertions off. Merge writes at a block split are argued, not measured.
-- Some lone streams with three or more one-beat MSDUs in a row miss the bound of a mix (the sum of
-  n over the sum of n + 1), with or without a split. One-off runs of the workload case with other
-  mixes (not in the repository) read, on the RTL of commit 70c3817: one, one, one and two beats
-  50.0% against 55.6% at every `BUF_BASE` from 0x00 to 0xF0; one, one, one, one and two beats, and
-  two, one, one, one and one beat, 50.0% against 54.5%; one, one, one and four beats 58.3% against
-  63.6%; one, one, one and eighteen beats 80.8% against 84.0%. The first, fourth and fifth were
-  also run on the writer of commit f7b0bbd, which misses them too (50.0%, 58.3% and 77.8%). One,
-  one, one and three beats (60.0%) and one, one, one, two and two beats (58.3%) reach their bounds.
-  In the one traced the queue's four completion entries fill and its command ready drops. No bench
-  run measures such a stream.
 - The writer's mend for mixed streams (commit 70c3817) has two parts: the rest of a write goes
   ahead of waiting completions, and a queue takes a command in the cycle its slot takes the
   pending write. Phases 17 and 18 of run `workload` reach their bounds with either part alone, so
