@@ -173,12 +173,12 @@ Status
 ------
 
 The block is not signed off. The slice is laid out on the present RTL and its full sign-off
-passes (*Runs*, slice layout 4 and slice sign-off 7; slice layout 5 repeats that layout). The top
-has been routed once, in part, on an earlier RTL, and its sign-off on that route failed (*Runs*,
-top sign-off 1). On the present RTL it is laid out to its global route stage, which misses setup
-by 99.5 ps at SS on the router's parasitics (*Runs*, top global route 17), and it has no detailed
-route yet. The top's own logic (50,257 cells in synthesis of the present RTL) is over its limit of
-42,000. Sign-off's function checks (design, bench, coverage and mutants) pass on the present RTL,
+passes (*Runs*, slice layout 4 and slice sign-off 7; slice layouts 5 and 6 repeat that layout).
+The top has been routed once, in part, on an earlier RTL, and its sign-off on that route failed
+(*Runs*, top sign-off 1). On the present RTL it is laid out to its clock tree stage, which misses
+setup by 106.2 ps at SS at best (*Runs*, slice layout 6 and the top on the RTL of commit 17d53ff),
+and it has no global or detailed route yet. The top's own logic (52,042 cells in synthesis of the
+present RTL) is over its limit of 42,000. Sign-off's function checks (design, bench, coverage and mutants) pass on the present RTL,
 and every lone MSDU, split copy and mixed rate that run ``workload``
 measures is met (*Specification*, section Throughput). The die size, pin positions and power above
 may still change until the top is signed off, and the hand-off views (``make handoff``) have not

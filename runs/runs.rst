@@ -1296,6 +1296,87 @@ without macros, fill or taps.
      - 0
      - not run
      - 11,469
+   * - slice layout 6
+     - gro_slice
+     - the committed flow from synthesis to the stream on the RTL of commit 612b44d, eight threads beside the top's runs (3 h 43 min); every figure as slice layout 4, final database after 16 SLVT swaps
+     - +0.6
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0 (router)
+     - n/a
+   * - top placement 38
+     - gro_top
+     - the committed flow on the RTL of commit 17d53ff (five completion entries a writer queue, 52,042 logic cells) with slice layout 6's tree views, six threads; led by scan_out[6], whose repair buffers stood in the channels, and the slice link's ack[0] into reg_req[0]
+     - -72.3 / -102.3
+     - -154 / -300
+     - +32.9 (SS)
+     - n/a
+     - n/a
+     - 11,382
+   * - top tree 37
+     - gro_top
+     - the tree stage on placement 38; setup repair from -138.1 ps, led by scan_out[6] and u_parser.in_type[0] (five hold buffers on s_axis_tkeep[2])
+     - -106.2
+     - -3,156
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 11,735
+   * - top global route 18
+     - gro_top
+     - the global route stage on tree 37 with the slice's tree views, six threads: 333 units of overflow after the first route (1 h 24 min), setup repair from -642.9 ps at u_slice3's in_data[88] unfinished after 40 min; stopped, no database
+     - -642.9 (before repair)
+     - -27,144
+     - not reached
+     - 333
+     - not run
+     - not measured
+   * - top placement 39
+     - gro_top
+     - a trial of placement 38 with the scan ports under the west column, not in the repository; the slice link leads (reg_req[0])
+     - -128.8 / -158.8
+     - -158 / -306
+     - +33.0 (SS)
+     - n/a
+     - n/a
+     - 11,346
+   * - top tree 38
+     - gro_top
+     - the tree stage on placement 39; setup repair from -211.4 to -203.2 ps, the hold repair after it to -255.5 ps (the slice link and the bank's window clock gates)
+     - -255.5
+     - -49,864
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 11,757
+   * - top placement 40
+     - gro_top
+     - a trial of placement 38 with u_regs.u_slices in a region over the west column, not in the repository; the resize step's detailed placement failed (DPL-0036), since the region kept every other cell out of the west column
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top placement 41
+     - gro_top
+     - the committed flow on the RTL of commit 17d53ff with slice layout 6's final views, eight threads; led by queue 3's base_block through the issue pick into queue 1's command ready, across a channel that holds 65 of queue 1's cells, and the slice link's reg_req[1]
+     - -106.9 / -136.9
+     - -371 / -561
+     - +32.7 (SS)
+     - n/a
+     - n/a
+     - 11,420
+   * - top tree 39
+     - gro_top
+     - the tree stage on placement 41 with the slice's final views; setup repair from -212.1 ps (1,710 endpoints) to -253.5 ps, led by queue 1's command ready and follow flags, then the issue stage's AW offset
+     - -256.1
+     - -37,550
+     - +10.0 (FF)
+     - not run
+     - not run
+     - 12,034
 
 The RTL is frozen at commit a1d3a20, from which top placement 16 and every later top run are
 built. A later RTL change names its reason in its commit message and in the record of the run
@@ -1348,8 +1429,10 @@ The deciding runs have their own records:
 - slice layout 4 and sign-off 7, top placement 34, tree 34 and global route 15: *Slice layout 4 and top tree 34*
 - slice layout 5, top placements 35 to 37, trees 35 and 36, global routes 16 and 17 and top route 8:
   *Slice layout 5, top global routes 16 and 17 and the first pass of top route 8*
+- slice layout 6, top placements 38 to 41, trees 37 to 39 and global route 18: *Slice layout 6 and
+  the top on the RTL of commit 17d53ff*
 
 ``gro_slice.place.png`` and ``gro_top.place.png`` are written by ``make pictures`` from the
-placed databases of slice placement 8 and top placement 33, ``gro_slice.route.png`` by the rule
+placed databases of slice placement 8 and top placement 41, ``gro_slice.route.png`` by the rule
 ``runs/gro_slice.route.png`` from the final database of slice layout 4, and ``gro_top.route.png``
 from the final database of top sign-off 1.

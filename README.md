@@ -11,7 +11,7 @@ register block, memory BIST and four copies of the hardened partition `gro_slice
 17 SRAM macros: two 64x256 key arrays and one 128x64 state array in each slice, and four 256x128
 egress banks and one 256x64 free-buffer cache at the top.
 
-![Placed top level, slices stacked north to south](runs/gro_top.place.png)
+![Placed top level (top placement 41), slices stacked north to south; cells in the channel between u_slice1 and u_slice2](runs/gro_top.place.png)
 
 **The design is not signed off.** The slice is, on its present RTL (commit 612b44d): slice layout 4
 has been taken through scan, clock tree, routing, fill and its stream, and the full `signoff run`
@@ -59,7 +59,8 @@ The project needs these installed tools, and uses them where they lie:
 detailed placement with its constraint, macro and supply checks in both modes, holds the placed
 slice to the floorplan and scan targets, and runs `signoff run --early` on both levels. It prints
 one line for each step and a closing count, and fails when a step fails. On a clean clone of
-commit c23443b it took 49 minutes with 8 sign-off jobs, beside other runs, 13 of them in `make bench-x`.
+commit 3434b20 it passed 6 of 6 steps in about 67 minutes with 8 sign-off jobs, beside the slice's detailed
+route and two top runs (49 minutes on commit c23443b), 13 of them in `make bench-x`.
 
 Other targets:
 
@@ -93,7 +94,7 @@ views are typical only, so every path through an SRAM is an estimate.
 |---|---|---|---|
 | core clock at SS, slice | 888 ps, WNS >= 0 | +0.7 ps WNS | slice sign-off 7 (slice layout 4) |
 | hold at FF, slice | >= 0 | +2.8 ps | slice sign-off 7 |
-| core clock at SS, top | 888 ps, WNS >= 0 | on the RTL of commit 3c5ce44 -62.7 ps after the tree (top tree 36) and -99.5 ps after the global route stage's hold repair (top global route 17), not yet routed; on the RTL of commit 5b5ecc3 -71.2 ps after the tree (top tree 33); earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33, top tree 36 and global route 17 |
+| core clock at SS, top | 888 ps, WNS >= 0 | on the RTL of commit 17d53ff -106.2 ps after the tree with the slice's tree views (top tree 37) and -256.1 ps with its final views (top tree 39), not yet routed; on the RTL of commit 3c5ce44 -62.7 ps after the tree (top tree 36) and -99.5 ps after the global route stage's hold repair (top global route 17), not yet routed; on the RTL of commit 5b5ecc3 -71.2 ps after the tree (top tree 33); earlier, -166.5 ps at sign-off after the SLVT swaps and -252.2 ps in flat timing (former slice views); with the present views -262.7 ps at global route after hold repair (top global route 13); with the register balance -19.4 ps after the tree (tree 19), on the RTL of commit 3c9638f -42.6 ps after the tree and -274.2 ps on the global route before setup repair; with the channel inverters -47.5 ps after the tree and -93.3 ps on the global route before setup repair; **missed** | top sign-off 1, top global route 13, top trees 19, 22 and 27, global route probes 15 and 21, top tree 33, top tree 36 and global route 17, top trees 37 and 39 |
 | hold at FF, top | >= 0 | -5.1 ps at sign-off with the slices' timing views; -78.0 ps in flat timing, **missed** | top sign-off 1, `make flat-timing` on it |
 | `rst_n` to the gated readies and valids | 888 ps with their output budget | +30.3 ps at worst (`m_axi_rready`) on the router's parasitics; not yet measured on a routed top | top global route 17 |
 | latency, last beat in to first write beat out | <= 16 cycles | 16 cycles | bench run `latency` |
@@ -105,8 +106,8 @@ views are typical only, so every path through an SRAM is an estimate.
 | signal layers | slice M1-M6, top M1-M7 | slice routed on M1-M6; top as set in the flow | slice sign-off 7 (`routing`), `flow/*/setup.tcl` |
 | static IR drop at 1.25 times peak power | <= 3% per rail | slice's own 0.474% at 1.25 times its 34.1 mW over the workload's peak window, against its 0.5% share (pass, slice layout 4); top grid 2.02 to 2.06% VDD, 1.89 to 1.95% VSS at the slice pins (estimate at the placed power, before the peak window was set) | slice sign-off 7; `make slice-ir` on slice tree 2 and top placement 5 |
 | slice cells | <= 66,000 (1.5 x 44,000) | 42,425 synthesized | slice sign-off 7 (`size`) |
-| top's own cells | <= 42,000 (1.5 x 28,000) | 50,257 logic cells synthesized on the present RTL; 49,861 for top placement 33; **over** | synthesis of top placement 36 on commit 3c5ce44, top placement 33 on commit 5b5ecc3 (`scripts/cell_mix.py`) |
-| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commits a72454b, 3c5ce44 and c23443b (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered); slice 27 of 30 and 17 of 20 on commit c23443b | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976, a72454b and 3c5ce44, and at both levels in `make test` on a clean clone of commit c23443b |
+| top's own cells | <= 42,000 (1.5 x 28,000) | 52,042 logic cells synthesized on the present RTL; 50,257 for top placement 36; 49,861 for top placement 33; **over** | synthesis of top placements 38 to 41 on commit 17d53ff, top placement 36 on commit 3c5ce44, top placement 33 on commit 5b5ecc3 (`scripts/cell_mix.py`) |
+| mutants caught | 85% all, 70% control | slice 27 of 30 and 17 of 20, top 28 of 30 and 15 of 20, every survivor answered in runs/mutant_survivors.rst; top 28 of 30 and 15 of 20 on the bench of commit ff36976, every survivor answered, and again 28 of 30 and 15 of 20 on commits a72454b, 3c5ce44, c23443b and 3434b20 (survivors 10, 18, 90, 91, 94, 96 and 103, all among those answered; on 3434b20 the verdict FIFO's clock mutant, 10 before, is drawn as 11); slice 27 of 30 and 17 of 20 on commits c23443b and 3434b20 | `signoff run --only mutants` on the bench of commit f260556; `signoff run --only design,bench,coverage,mutants` at the top on commits ff36976, a72454b and 3c5ce44, and at both levels in `make test` on clean clones of commits c23443b and 3434b20 |
 | coverage, lines and branches | 90% | pass at both levels | `make test` (`coverage`) |
 | sign-off, slice | SIGNOFF PASS | SIGNOFF PASS, 28 checks | slice sign-off 7, on slice layout 4 with the RTL and bench of commit 84e9fbe (`runs/signoff.csv`) |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: electrical, slack, clocks, routing, LVS, DRC, rtl, levels and record fail, size open, 20 checks pass | top sign-off 1, on the first part of top route 6 |
@@ -172,28 +173,38 @@ the top's port gates already take, for the reset budget of `rst_n` to those port
 at worst, against -58.8 ps on tree 32). Commit 17d53ff gives each writer queue five completion
 entries, so that runs of one-beat lone MSDUs keep the bound of a mix; the top's logic is 52,042
 cells after it (synthesis). The slice is laid out on this RTL (slice layout 4, runs/layout4.rst, and again, figure
-for figure, slice layout 5). The top is laid out on the RTL of commit 3c5ce44 to its global route
-stage (top global route 17, runs/layout5.rst) and has no detailed route on it.
+for figure, slice layouts 5 and 6). The top is laid out on the RTL of commit 17d53ff to its tree
+stage (runs/layout6.rst) and has no global or detailed route on it.
 
 ## Open items
 
 - Slice layout 4 meets the slew limit through a fanout bound of 50 in the flow's slew repair,
   so the slew repair of the route ECO is not needed. It stays in the tree as
   `eco/slice_slew_repair.patch`, outside the build and CI, and applies to commit 6393ff4.
-- The top's last layout is top global route 17, on the RTL of commit 3c5ce44, which holds every
-  mend of the faults above, with slice layout 5's final views (runs/layout5.rst): placement 36
-  read -0.9 ps with ideal clocks, tree 36 -62.7 ps at SS and the global route stage -99.5 ps after
-  its hold repair, with no overflow. The register bank's read path from its address copy to its
-  read data, `m_axi_awready` into the AW queue's clock gate and queue 0's completion head lead.
-  The only detailed route of this session (top route 8) ran on global route 16, of the RTL of
-  commit f7b0bbd without the mixed-stream mend (commit 70c3817), and stood at 90% of its first
-  pass with 19,228 markers when the session closed. So the top has no detailed route, route ECO,
-  final database or stream on any RTL that holds the mends, and its sign-off, power and IR drop
-  over the workload's peak window at each slice placement, the `rst_n` budget at sign-off and
-  `make handoff` have not run on it. The top grid figures in the IR row are still those at the
-  placed power. A build of the top from an empty folder, slice included, does not fit one working
-  session: the slice takes 1 h 35 min alone, the top's stages to the global route about 1 h 20 min,
-  and one pass of the top's detailed route more than an hour.
+- The top's last finished layout is the one of top sign-off 1, built from the RTL of commit
+  6af91f2. It lacks every mend of the faults above: the parser's (commits c21f2e2, 1eca188,
+  ea447c9 and e66dd29), the APB slave's (ac999d3), the buffer-id mend's top half (687c46f), the
+  reset gates of the port readies and valids (05a2a71) and the writer's rate mends (64c504f,
+  7a1fb7d, 42e68af, 9ecd8b8, a72454b, 70c3817 and 17d53ff), and its slices are of the RTL before
+  the slice's mends (687c46f and 612b44d). The slice's last finished layout, slice layout 6 (as
+  layouts 4 and 5), is built from the slice RTL of commit 612b44d, which holds every slice mend;
+  the slice RTL has not changed since. On the present RTL (commit 17d53ff, 52,042 logic cells) the
+  top reached its tree stage (runs/layout6.rst): placement 38 with the slice's tree views read
+  -72.3 ps with ideal clocks and tree 37 -106.2 ps at SS, led by `scan_out[6]`, whose repair
+  buffers stood in the channels, and the slice link's `reg_req[0]`, which crosses the stack three
+  times; its global route (global route 18) overflowed by 333 units after the first route and was
+  stopped in its setup repair, which started from -642.9 ps.
+  Placement 41 and tree 39, the same flow with the slice's final views, read -106.9 ps and
+  -256.1 ps, led by queue 1's command ready, 65 of whose cells lie in a channel. Across the
+  placements the lead moves between the slice link, the register bank, the writer's queues and
+  the scan outputs, as cells of one block land in both columns and the channels.
+  So the top has no global route, detailed route, route ECO, final database or stream on any RTL
+  that holds the mends, and its sign-off, power and IR drop over the workload's peak window at
+  each slice placement, the `rst_n` budget at sign-off and `make handoff` have not run on it. The
+  top grid figures in the IR row are still those at the placed power. A build of the top from an
+  empty folder, slice included, does not fit one working session: the slice took 3 h 43 min beside
+  the top's runs (slice layout 6), the top's first global route 1 h 24 min alone where it
+  overflowed, and one pass of the top's detailed route more than an hour.
 - The writer's B error register (`b_error_q`) now gates the early completion request of all four
   queues and starts the worst synthesized path into `aws_offset`. A copy beside each queue can be
   made if the layout finds the net long. The lone, PSH and mixed streams of run `workload` stand
@@ -321,8 +332,8 @@ stage (top global route 17, runs/layout5.rst) and has no detailed route on it.
 - Hold repair at the top's global route reads the clock network's parasitics from the route and
   the data nets' placement estimate (2,960 buffers in 158 seconds in top global route 10), since
   repair on the route's parasitics had run for over two hours without ending.
-- The top's own logic is 50,257 cells against 42,000 (synthesis of top placement 36 on commit
-  3c5ce44; 50,293 on commit a72454b; listed in `signoff/pending`).
+- The top's own logic is 52,042 cells against 42,000 (synthesis of commit 17d53ff; 50,257 on
+  commit 3c5ce44; listed in `signoff/pending`).
 - Slice layout 2 met the slice's former misses at sign-off (setup +1.5 ps at SS, clock pin and
   data slews, port buffers). The make rules do not list `flow/gro_slice/repair.tcl` among the
   prerequisites of the slice's databases, so a change to it alone does not rebuild them. The top's trees from tree 11 on are built on layout 2's
